@@ -13,7 +13,8 @@ BEAMLET_GROUP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: beamlet_group-synth beamlet_group-floorplan beamlet_group-global-place beamlet_group-place
 .PHONY: beamlet_group-check beamlet_group-check-floorplan beamlet_group-reports beamlet_group-image
-.PHONY: beamlet_group-views
+.PHONY: beamlet_group-views beamlet_group-cts beamlet_group-grt beamlet_group-route beamlet_group-finish
+.PHONY: beamlet_group-gds beamlet_group-layout
 
 # STAGES
 # Each stage starts again from the database that the stage before it left.
@@ -29,6 +30,31 @@ beamlet_group-global-place:
 
 beamlet_group-place:
 	$(BEAMLET_GROUP_ORFS) do-place
+
+# Clock tree and timing repair (4_cts.odb), global route with repair (5_1_grt.odb), detailed route with antenna
+# repair and filler cells (5_route.odb), the final database, netlist and parasitics (6_final.*), and the GDS.
+beamlet_group-cts:
+	$(BEAMLET_GROUP_ORFS) do-cts
+
+beamlet_group-grt:
+	$(BEAMLET_GROUP_ORFS) do-grt
+
+beamlet_group-route:
+	$(BEAMLET_GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+beamlet_group-finish:
+	$(BEAMLET_GROUP_ORFS) do-finish
+
+beamlet_group-gds:
+	$(BEAMLET_GROUP_ORFS) do-gds
+
+# Every stage after placement, in order.
+beamlet_group-layout:
+	$(MAKE) --no-print-directory beamlet_group-cts
+	$(MAKE) --no-print-directory beamlet_group-grt
+	$(MAKE) --no-print-directory beamlet_group-route
+	$(MAKE) --no-print-directory beamlet_group-finish
+	$(MAKE) --no-print-directory beamlet_group-gds
 
 # CHECKS
 # CI runs the flow through global placement and checks that database. Give BEAMLET_GROUP_CHECK_ODB the detailed
@@ -63,7 +89,7 @@ beamlet_group-image:
 # The abstract and one Liberty view a corner for the top, each corner in an openroad session of its own. The views
 # are written from the flow's SDC, which leaves scan_enable free so that the scan arcs are in them too.
 BEAMLET_GROUP_VIEWS ?= $(BEAMLET_GROUP_WORK)/views
-BEAMLET_GROUP_VIEWS_ODB ?= $(BEAMLET_GROUP_RESULTS)/3_place.odb
+BEAMLET_GROUP_VIEWS_ODB ?= $(BEAMLET_GROUP_RESULTS)/6_final.odb
 
 beamlet_group-views:
 	for corner in slow typical fast; do \

@@ -9,16 +9,18 @@ DRIFT_COMPENSATOR_THREADS ?= 4
 DRIFT_COMPENSATOR_FILES ?= $(filter-out rtl/group/%,$(shell python3 -c 'import json; \
     print(" ".join(json.load(open("designs/drift_compensator.json"))["files"]))'))
 BEAMLET_GROUP_VIEWS ?= build/beamlet_group/views
+BEAMLET_GROUP_GDS ?= build/beamlet_group/results/asap7/beamlet_group/base/6_final.gds
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=', so it is given on the command line.
 DRIFT_COMPENSATOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=flow/drift_compensator/config.mk WORK_HOME=$(DRIFT_COMPENSATOR_WORK) \
     NUM_CORES=$(DRIFT_COMPENSATOR_THREADS) DRIFT_COMPENSATOR_FILES="$(DRIFT_COMPENSATOR_FILES)" \
-    BEAMLET_GROUP_VIEWS=$(BEAMLET_GROUP_VIEWS) \
+    BEAMLET_GROUP_VIEWS=$(BEAMLET_GROUP_VIEWS) BEAMLET_GROUP_GDS=$(abspath $(BEAMLET_GROUP_GDS)) \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
 .PHONY: drift_compensator-synth drift_compensator-floorplan drift_compensator-place drift_compensator-check \
-    drift_compensator-reports drift_compensator-sources
+    drift_compensator-reports drift_compensator-sources drift_compensator-cts drift_compensator-grt \
+    drift_compensator-route drift_compensator-finish drift_compensator-gds drift_compensator-layout
 
 drift_compensator-synth:
 	$(DRIFT_COMPENSATOR_ORFS) clean_synth
@@ -32,6 +34,30 @@ drift_compensator-floorplan:
 
 drift_compensator-place:
 	$(DRIFT_COMPENSATOR_ORFS) do-place
+
+# Clock tree and timing repair, global route, detailed route with filler cells, the final database, and the GDS
+# with the partition's GDS merged in.
+drift_compensator-cts:
+	$(DRIFT_COMPENSATOR_ORFS) do-cts
+
+drift_compensator-grt:
+	$(DRIFT_COMPENSATOR_ORFS) do-grt
+
+drift_compensator-route:
+	$(DRIFT_COMPENSATOR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+drift_compensator-finish:
+	$(DRIFT_COMPENSATOR_ORFS) do-finish
+
+drift_compensator-gds:
+	$(DRIFT_COMPENSATOR_ORFS) do-gds
+
+drift_compensator-layout:
+	$(MAKE) --no-print-directory drift_compensator-cts
+	$(MAKE) --no-print-directory drift_compensator-grt
+	$(MAKE) --no-print-directory drift_compensator-route
+	$(MAKE) --no-print-directory drift_compensator-finish
+	$(MAKE) --no-print-directory drift_compensator-gds
 
 # CHECKS
 # The placed top against the SDCs (objects that match nothing, unconstrained endpoints, macros, supplies), then

@@ -48,5 +48,17 @@ export SCAN_OUT = scan_out
 export SCAN_PORT_SIDE = east
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# A tree of BUFx12 with its wires estimated on M5. The memories' clock pins are taken off before the tree and hung on
+# its leaves after it (flow/common/cts_pre.tcl and cts_post.tcl), and timing is repaired there against the SDC read
+# again with the tree built, so that the port budgets count from the registers' mean clock arrival.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(DESIGN_DIR)/../common/cts_pre.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../common/cts_post.tcl
+export CTS_SDC = constraints/beamlet_group_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# TIMING REPAIR AND ROUTING
+# Hold is repaired with 10 ps to spare at both corners: flat timing reads a partition's hold 4 to 6 ps worse than
+# the partition alone.
 export HOLD_SLACK_MARGIN = 10

@@ -60,6 +60,16 @@ foreach bterm [$block getBTerms] {
 
 # VIEWS
 file mkdir $::env(VIEW_DIR)
+
+# The level above drives the clock pin early by the registers' mean clock arrival behind it, in ps.
+if {[info exists stage] && $stage >= 4} {
+    set ::clock_tree_built 1
+    set insertion [mean_clock_arrival clk]
+    set channel [open $::env(VIEW_DIR)/${design}_$corner.insertion w]
+    puts $channel [format %.2f $insertion]
+    close $channel
+    utl::info FLW 976 [format "Mean clock arrival at the registers, %s corner: %.2f ps" $corner $insertion]
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_DIR)/${design}_$corner.lib
 utl::info FLW 974 "Wrote $::env(VIEW_DIR)/${design}_$corner.lib from $::env(VIEW_ODB)."
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)} {

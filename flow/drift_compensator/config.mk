@@ -56,8 +56,24 @@ export SCAN_PORT_SIDE = north
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_SYNC_FIRST = */u_sync/stage1* */u_*_sync/stage1*
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# The register tree is built as in the partition (flow/common/cts_pre.tcl and cts_post.tcl). The partitions' clock
+# pins get a branch of their own up the spine, and the top's tree is delayed at its root until its registers meet
+# the partitions' registers (cts_partitions.tcl), from the insertion delay that comes with the partition's views.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(DESIGN_DIR)/../common/cts_pre.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../common/cts_post.tcl
+export CTS_MACRO_TCL = $(DESIGN_DIR)/cts_partitions.tcl
+export CTS_SDC = constraints/drift_compensator_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_CLOCK_STEP = 60
+export PARTITION_INSERTION_SLOW = $(BEAMLET_GROUP_VIEWS)/beamlet_group_slow.insertion
+
+# TIMING REPAIR AND ROUTING
 export HOLD_SLACK_MARGIN = 10
+
+# GDS
+export ADDITIONAL_GDS = $(BEAMLET_GROUP_GDS)
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl

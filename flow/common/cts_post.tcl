@@ -1,0 +1,145 @@
+# CLOCK TREE, AFTER
+# Memory clock pins go onto the register tree: each joins the leaf net, below the net that it was taken from, whose
+# driver is nearest to it. Other macros' clock pins (hardened blocks) are left to CTS_MACRO_TCL, which a level that
+# has them names.
+proc ::cts_leaf_nets {net} {
+    # Nets below $net through buffers (the tree's own and those that repair put on the clock before it) that clock at
+    # least one flop.
+    set leaves {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend leaves {*}[::cts_leaf_nets [$out getNet]]
+                }
+            }
+        } elseif {[string match *DFF* [[$inst getMaster] getName]] || [string match SDF* [[$inst getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$flops > 0} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc ::cts_net_driver_xy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getAvgXY]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list 1 [$box xCenter] [$box yCenter]]
+    }
+    return {}
+}
+
+set cts_block [ord::get_db_block]
+set macro_left {}
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set inst [$cts_block findInst $inst_name]
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        lappend macro_left $entry
+        continue
+    }
+    set net [$cts_block findNet $net_name]
+    if {$net eq "NULL"} {
+        utl::error FLW 921 "Clock net $net_name of $inst_name/$pin_name is gone after the tree."
+    }
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yCenter]
+    }
+    set best NULL
+    set best_distance 0
+    foreach leaf [::cts_leaf_nets $net] {
+        set xy [::cts_net_driver_xy $leaf]
+        if {$xy eq ""} {
+            continue
+        }
+        lassign $xy ok lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        utl::error FLW 922 "No leaf net below $net_name for $inst_name/$pin_name."
+    }
+    $iterm connect $best
+    puts [format "cts_post: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
+set ::macro_clock_pins $macro_left
+if {[info exists ::env(CTS_MACRO_TCL)] && $::env(CTS_MACRO_TCL) ne ""} {
+    source $::env(CTS_MACRO_TCL)
+}
+if {[llength $::macro_clock_pins] > 0} {
+    utl::error FLW 923 "Macro clock pins left unconnected: $::macro_clock_pins"
+}
+
+# SCAN CHAIN ORDER
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# TIMING REPAIR
+# Port budgets count from the registers' mean clock arrival, which the tree has now set: the flow's SDC is read
+# again with the tree marked as built, and timing is repaired against it.
+set ::clock_tree_built 1
+source $::env(CTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts "cts_post: mean clock arrival at the registers, $corner corner: [mean_clock_arrival clk $corner]"
+}
+repair_timing_helper
+
+# HOLD LEFT OVER
+# repair_timing leaves a few hold misses (RSZ-0064), such as a scan input fed from its port buffer: each gets a
+# buffer in front of its pin, a round at a time, until it meets half the hold margin at the fast corner.
+set hold_target [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
+set hold_buffer $::env(HOLD_BUF_CELL)
+for {set round 0} {$round < 6} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_target -group_path_count 5000 \
+                      -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    utl::info FLW 924 "Hold round $round: [llength $endpoints] endpoints below $hold_target ps at the fast corner."
+    if {![llength $endpoints]} {
+        break
+    }
+    set index 0
+    foreach name $endpoints {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [list [ord::dbu_to_microns $x] \
+            [ord::dbu_to_microns $y]] -buffer_name hold_left_${round}_$index -net_name hold_left_${round}_${index}_net
+        incr index
+    }
+    estimate_parasitics -placement
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
