@@ -512,7 +512,52 @@ def top_oddsubfield():
     return case
 
 
-TOP_CASES = [top_workload, top_rows, top_stall, top_stall3, top_resetline, top_framing, top_oddsubfield]
+def top_filters():
+    case = Case("top_filters", top=True)
+    for number, words in enumerate(top_lines(581, 6)):
+        top_line(case, line_start_cycle(number), words)
+
+    # Small variances make a one-unit rounding difference in a filter product visible in the records.
+    # Partition 1's shift settings put the variance product of line 1 just below a rounding step.
+    settings = {1: ((SHIFT_Q, 10), (SHIFT_R, 100), (SHIFT_P0, 50)),
+                2: ((GAIN_Q, 4), (GAIN_R, 60), (GAIN_P0, 32)),
+                3: ((SHIFT_Q, 500), (SHIFT_R, 20000), (SHIFT_P0, 65535), (GAIN_Q, 65535), (GAIN_R, 1))}
+    for group, writes in settings.items():
+        for address, value in writes:
+            case.cfg.append((PARTITION_BASE + 0x100 * group + address, value))
+    return case
+
+
+def top_recordstall():
+    case = Case("top_recordstall", top=True)
+    for number, words in enumerate(top_lines(571, 9)):
+        top_line(case, line_start_cycle(number), words, subfield_end=number == 6)
+    # Five line periods fill every estimate queue and drop a line. The next line is queued behind the fill
+    # records of the dropped one while the rows catch up.
+    stall = 5 * LINE_PERIOD
+    case.ready = (STALL_WINDOW, line_start_cycle(1) + 1000, stall)
+    case.flags = LOSS_ALLOWED
+    case.extra_cycles = stall
+    return case
+
+
+def top_latesubfield():
+    case = Case("top_latesubfield", top=True)
+    # A line start at word 100 of line 2 on streams 0, 1 and 3 gives them an extra line, so partition 2 reaches
+    # the sub-field start of line 4 one row early and keeps that line through a misaligned row. The stall
+    # holds that row until partition 2 has packed its next line too.
+    for number, words in enumerate(top_lines(591, 7)):
+        for stream, stream_words in enumerate(words):
+            flags = {100: LINE_START} if number == 2 and stream != 2 else None
+            case.line(line_start_cycle(number), stream_words, stream, number == 3, flags=flags)
+    stall = 3000
+    case.ready = (STALL_WINDOW, line_start_cycle(5) + 3500, stall)
+    case.extra_cycles = stall
+    return case
+
+
+TOP_CASES = [top_workload, top_rows, top_stall, top_stall3, top_resetline, top_framing, top_oddsubfield,
+             top_filters, top_recordstall, top_latesubfield]
 
 
 def main(names):

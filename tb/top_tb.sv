@@ -127,6 +127,7 @@ module top_tb;
   real         period_ns;
   bit          register_run;
   bit          register_traffic;
+  string       traffic_name;
   logic [31:0] bench_random;
 
   // CASE DATA
@@ -281,6 +282,18 @@ module top_tb;
     if (first)
       return first_text;
     return second_text;
+  endfunction
+
+  // TRAFFIC CASE OF A RUN
+  // The register runs end with traffic of their own case, after a fresh reset of both sides.
+  function automatic string traffic_case(input string name);
+    case (name)
+      "registers": return "filters";
+      "reset_core": return "recordstall";
+      "reset_reg": return "latesubfield";
+      "reset_both": return "";
+      default: return name;
+    endcase
   endfunction
 
   // REGISTER MODEL
@@ -961,7 +974,7 @@ module top_tb;
     reset_history = {reset_history[6:0], rst_n};
     if (running)
       cycle = edge_count - cycle_zero;
-    if (running && !register_run && cycle > total_cycles + 20000)
+    if (running && cycle > total_cycles + 20000)
       fail($sformatf("watchdog: %0d of %0d rows received", rx_row, row_total));
     if (register_run && edge_count > REGISTER_RUN_LIMIT)
       fail("watchdog");
@@ -1506,10 +1519,11 @@ module top_tb;
     register_run = test_name == "registers" || test_name == "reset_core" || test_name == "reset_reg" ||
                    test_name == "reset_both";
     register_traffic = !register_run && test_name != "workload";
-    if (!register_run) begin
+    traffic_name = traffic_case(test_name);
+    if (traffic_name != "") begin
       if (!$value$plusargs("cases=%s", case_dir))
         case_dir = "tests/cases";
-      case_dir = {case_dir, "/top_", test_name};
+      case_dir = {case_dir, "/top_", traffic_name};
       load_case();
       if (error_count == 0)
         expect_lines();
@@ -1539,7 +1553,16 @@ module top_tb;
         default: reset_run(3);
       endcase
       clk_cycles(64);
-      finish_run();
+      if (traffic_name == "") begin
+        finish_run();
+        #1;
+      end
+      schedule_core_reset(edge_count + 3, 100);
+      schedule_reg_reset(edge_count + 3, 10);
+      wait_resets_done();
+      shadow_reset();
+      clk_cycles(40);
+      check_register(ID, 32'h4443_0001);
     end
 
     // configuration of the case
