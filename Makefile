@@ -67,3 +67,73 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SIGN-OFF
+# Every check of the sign-off command on a routed level, in every mode and at both corners. A run takes tens of
+# minutes; each level writes to its own folder.
+signoff-%:
+	signoff run signoff/$*.toml --out build/signoff/$*
+
+# The whole design from a clean checkout: the partition to GDS, its views, the top on them to GDS, then the sign-off
+# command and the project's own checks on both levels.
+.PHONY: signoff layout handoff
+layout:
+	$(MAKE) --no-print-directory beamlet_group-synth beamlet_group-floorplan beamlet_group-place
+	$(MAKE) --no-print-directory beamlet_group-layout
+	$(MAKE) --no-print-directory beamlet_group-views
+	$(MAKE) --no-print-directory drift_compensator-synth drift_compensator-floorplan drift_compensator-place
+	$(MAKE) --no-print-directory drift_compensator-layout
+
+signoff: layout
+	@failed=0; \
+	for step in signoff-beamlet_group signoff-drift_compensator beamlet_group-final-reports \
+	    drift_compensator-final-reports scan-flush-beamlet_group scan-flush-drift_compensator flat-timing handoff; do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: step $$step failed"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics and constraints of both levels, and the partition's abstract and Liberty views, copied
+# from the flow's results into build/handoff.
+HANDOFF = build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)/beamlet_group $(HANDOFF)/drift_compensator
+	for level in beamlet_group drift_compensator; do \
+	    results=build/$$level/results/asap7/$$level/base; \
+	    cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	    cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	    cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	    cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(BEAMLET_GROUP_VIEWS)/beamlet_group.lef $(BEAMLET_GROUP_VIEWS)/beamlet_group_*.lib $(HANDOFF)/beamlet_group/
+
+# FLAT TIMING
+# The top and the four partition copies from their final netlists and parasitics, in one sta session a corner and
+# mode, the two corners side by side. Tables and logs go to build/flat_timing.
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-trial flat-timing-selftest
+
+flat-timing:
+	$(MAKE) --no-print-directory -j2 flat-timing-slow flat-timing-fast
+
+flat-timing-slow flat-timing-fast: flat-timing-%:
+	scripts/flat_timing.sh $*
+
+# A trial of the script on the placed databases, without parasitics and with ideal clocks.
+flat-timing-trial:
+	scripts/flat_timing.sh --trial slow
+	scripts/flat_timing.sh --trial fast
+
+# A partition netlist with one cell renamed must stop the script at the link. The trial writes the placed netlist.
+FLAT_TIMING_SELFTEST = build/flat_timing/selftest
+
+flat-timing-selftest:
+	mkdir -p $(FLAT_TIMING_SELFTEST)
+	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_Q /' build/flat_timing/beamlet_group_placed.v \
+	    > $(FLAT_TIMING_SELFTEST)/beamlet_group_renamed.v
+	! cmp -s build/flat_timing/beamlet_group_placed.v $(FLAT_TIMING_SELFTEST)/beamlet_group_renamed.v
+	! FLAT_OUT=$(FLAT_TIMING_SELFTEST) FLAT_PARTITION_NETLIST=$(FLAT_TIMING_SELFTEST)/beamlet_group_renamed.v \
+	    scripts/flat_timing.sh --trial slow func > $(FLAT_TIMING_SELFTEST)/renamed.log
+	grep -q "FAILED: link_design" $(FLAT_TIMING_SELFTEST)/renamed.log

@@ -98,3 +98,18 @@ beamlet_group-views:
 	        VIEW_DIR=$(BEAMLET_GROUP_VIEWS) VIEW_SUPPLY_LAYER=M6 VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	        || exit 1; \
 	done
+
+# FINAL REPORTS
+# Size, utilization and SLVT share of the routed partition, its floorplan and scan targets, and a picture.
+BEAMLET_GROUP_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+beamlet_group-final-reports:
+	REPORT_ODB=$(BEAMLET_GROUP_RESULTS)/6_final.odb $(BEAMLET_GROUP_TARGETS) openroad -no_splash -exit scripts/report_size.tcl
+	$(MAKE) --no-print-directory beamlet_group-check-floorplan BEAMLET_GROUP_CHECK_ODB=$(BEAMLET_GROUP_RESULTS)/6_final.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(BEAMLET_GROUP_RESULTS)/6_final.def \
+	    $(BEAMLET_GROUP_WORK)/beamlet_group_routed.png \
+	    --lef $(BEAMLET_GROUP_KIT_LEF)/asap7_tech_1x_201209.lef \
+	    --lef $(BEAMLET_GROUP_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(BEAMLET_GROUP_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --lef $(BEAMLET_GROUP_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(BEAMLET_GROUP_KIT_LEF)/fakeram_256x64.lef

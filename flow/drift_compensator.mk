@@ -94,3 +94,19 @@ drift_compensator-reports: drift_compensator-sources
 drift_compensator-sources:
 	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=flow/drift_compensator/bump_sources.tcl \
 	    SOURCES_ODB=$(DRIFT_COMPENSATOR_PLACED) SOURCES_FILE=$(DRIFT_COMPENSATOR_WORK)/power_sources.toml
+
+# FINAL REPORTS
+# Size, utilization and SLVT share of the routed top, its floorplan and scan targets, and a picture.
+DRIFT_COMPENSATOR_FINAL = $(DRIFT_COMPENSATOR_RESULTS)/6_final.odb
+
+drift_compensator-final-reports:
+	REPORT_ODB=$(DRIFT_COMPENSATOR_FINAL) CELL_ESTIMATE=15000 START_UTILIZATION=0 OUTLINE_RATIO=1.25 \
+	    openroad -no_splash -exit scripts/report_size.tcl
+	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=scripts/check_top_floorplan.tcl CHECK_ODB=$(DRIFT_COMPENSATOR_FINAL)
+	$(PYTHON_EXE) scripts/layout_picture.py $(DRIFT_COMPENSATOR_RESULTS)/6_final.def \
+	    $(DRIFT_COMPENSATOR_WORK)/drift_compensator_routed.png \
+	    --lef $(DRIFT_COMPENSATOR_KIT_LEF)/asap7_tech_1x_201209.lef \
+	    --lef $(DRIFT_COMPENSATOR_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    --lef $(DRIFT_COMPENSATOR_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	    --lef $(DRIFT_COMPENSATOR_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(DRIFT_COMPENSATOR_KIT_LEF)/fakeram7_256x256.lef --lef $(BEAMLET_GROUP_VIEWS)/beamlet_group.lef
