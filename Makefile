@@ -137,3 +137,22 @@ flat-timing-selftest:
 	! FLAT_OUT=$(FLAT_TIMING_SELFTEST) FLAT_PARTITION_NETLIST=$(FLAT_TIMING_SELFTEST)/beamlet_group_renamed.v \
 	    scripts/flat_timing.sh --trial slow func > $(FLAT_TIMING_SELFTEST)/renamed.log
 	grep -q "FAILED: link_design" $(FLAT_TIMING_SELFTEST)/renamed.log
+
+# SCAN FLUSH
+# Shift simulation through every chain. The netlists default to the final ones; give another netlist or a database
+# (for example 3_place.odb, written out with OpenROAD) to check that.
+SCAN_FLUSH_BEAMLET_GROUP ?= $(BEAMLET_GROUP_RESULTS)/6_final.v
+SCAN_FLUSH_DRIFT_COMPENSATOR ?= $(DRIFT_COMPENSATOR_RESULTS)/6_final.v
+
+.PHONY: scan-flush-beamlet_group scan-flush-drift_compensator scan-flush-selftest
+
+scan-flush-beamlet_group:
+	$(PYTHON) scripts/scan_flush.py beamlet_group $(SCAN_FLUSH_BEAMLET_GROUP)
+
+scan-flush-drift_compensator:
+	$(PYTHON) scripts/scan_flush.py drift_compensator $(SCAN_FLUSH_DRIFT_COMPENSATOR) \
+	    --partition $(SCAN_FLUSH_BEAMLET_GROUP)
+
+# Broken copies of the partition netlist, each of which the check must fail.
+scan-flush-selftest:
+	$(PYTHON) scripts/scan_flush.py selftest $(SCAN_FLUSH_BEAMLET_GROUP)
