@@ -14,7 +14,7 @@ BEAMLET_GROUP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: beamlet_group-synth beamlet_group-floorplan beamlet_group-global-place beamlet_group-place
 .PHONY: beamlet_group-check beamlet_group-check-floorplan beamlet_group-reports beamlet_group-image
 .PHONY: beamlet_group-views beamlet_group-cts beamlet_group-grt beamlet_group-route beamlet_group-finish
-.PHONY: beamlet_group-gds beamlet_group-layout
+.PHONY: beamlet_group-gds beamlet_group-eco beamlet_group-layout
 
 # STAGES
 # Each stage starts again from the database that the stage before it left.
@@ -47,6 +47,13 @@ beamlet_group-finish:
 
 beamlet_group-gds:
 	$(BEAMLET_GROUP_ORFS) do-gds
+
+# ECO on the routed database: repair of what routing left (flow/common/eco.tcl), a new 6_1_fill.odb, and the final
+# report and GDS made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb.
+beamlet_group-eco:
+	test -f $(BEAMLET_GROUP_RESULTS)/6_1_fill_routed.odb || cp $(BEAMLET_GROUP_RESULTS)/6_1_fill.odb $(BEAMLET_GROUP_RESULTS)/6_1_fill_routed.odb
+	$(BEAMLET_GROUP_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(BEAMLET_GROUP_ORFS) do-6_report do-gds
 
 # Every stage after placement, in order.
 beamlet_group-layout:

@@ -52,6 +52,13 @@ drift_compensator-finish:
 drift_compensator-gds:
 	$(DRIFT_COMPENSATOR_ORFS) do-gds
 
+# ECO on the routed database: repair of what routing left (flow/common/eco.tcl), a new 6_1_fill.odb, and the final
+# report and GDS made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb.
+drift_compensator-eco:
+	test -f $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill_routed.odb || cp $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill.odb $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill_routed.odb
+	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(DRIFT_COMPENSATOR_ORFS) do-6_report do-gds
+
 drift_compensator-layout:
 	$(MAKE) --no-print-directory drift_compensator-cts
 	$(MAKE) --no-print-directory drift_compensator-grt

@@ -62,3 +62,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired with 10 ps to spare at both corners: flat timing reads a partition's hold 4 to 6 ps worse than
 # the partition alone.
 export HOLD_SLACK_MARGIN = 10
+
+# The router stops after 30 rounds, so that a run that does not converge ends with its markers reported.
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# ECO
+# On extracted parasitics, hold is repaired to 6 ps, the most that flat timing was seen to lose inside a block.
+export ECO_HOLD_MARGIN = 6

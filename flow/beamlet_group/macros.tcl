@@ -2,7 +2,6 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_width [[lindex [$block getRows] 0] getSpacing]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set memories {}
 foreach inst [$block getInsts] {
@@ -27,8 +26,12 @@ set channel [ord::microns_to_dbu $::env(MACRO_CHANNEL)]
 set west_x [$core xMin]
 set east_x [expr {$west_x + $width + $channel}]
 set east_x [expr {$west_x + (($east_x - $west_x + $site_width - 1) / $site_width) * $site_width}]
+# The memories' M4 pins lie on the M4 tracks only when a memory's origin is on their 48 nm pitch, and the router
+# leaves shorts with the memory's obstruction at pins off the tracks. The bottom edge is therefore on a 2.16 um
+# grid, a multiple of both the track pitch and the row height; the memory height is a whole number of tracks.
+set grid [ord::microns_to_dbu 2.16]
 set bottom_y [expr {[$core yMin] + ([$core dy] - 3 * $height) / 2}]
-set bottom_y [expr {[$core yMin] + (($bottom_y - [$core yMin]) / $row_height) * $row_height}]
+set bottom_y [expr {($bottom_y / $grid) * $grid}]
 
 set index 0
 foreach name $memories {

@@ -22,15 +22,16 @@ rename set_driving_cell_kept set_driving_cell
 # PARASITICS AND CLOCKS
 # A routed database comes with its extracted parasitics beside it, a placed one gets estimates. From the clock tree
 # on (stage 4), the clocks are propagated, so that the views carry the block's insertion delay.
+# The clocks are propagated before the estimate, which gives ideal clock nets no wires.
 set stem [file rootname $::env(VIEW_ODB)]
+if {[regexp {^([0-9])_} [file tail $stem] -> stage] && $stage >= 4} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $stem.spef]} {
     read_spef $stem.spef
 } else {
     estimate_parasitics -placement
-}
-if {[regexp {^([0-9])_} [file tail $stem] -> stage] && $stage >= 4} {
-    set_propagated_clock [all_clocks]
 }
 # write_timing_model counts a clock's source latency into the model.
 set_clock_latency -source 0 [all_clocks]

@@ -66,11 +66,18 @@ export POST_CTS_TCL = $(DESIGN_DIR)/../common/cts_post.tcl
 export CTS_MACRO_TCL = $(DESIGN_DIR)/cts_partitions.tcl
 export CTS_SDC = constraints/drift_compensator_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export PARTITION_CLOCK_STEP = 60
+export PARTITION_CLOCK_STEP = 120
 export PARTITION_INSERTION_SLOW = $(BEAMLET_GROUP_VIEWS)/beamlet_group_slow.insertion
 
 # TIMING REPAIR AND ROUTING
 export HOLD_SLACK_MARGIN = 10
+
+# The router stops after 30 rounds, so that a run that does not converge ends with its markers reported.
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# ECO
+# On extracted parasitics, hold is repaired to 6 ps, the most that flat timing was seen to lose inside a block.
+export ECO_HOLD_MARGIN = 6
 
 # GDS
 export ADDITIONAL_GDS = $(BEAMLET_GROUP_GDS)

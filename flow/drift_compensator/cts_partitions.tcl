@@ -40,6 +40,28 @@ proc ::insert_before {block master name iterm} {
     $iterm connect $out
 }
 
+proc ::delay_root {block master root_net name keep} {
+    # One more buffer between a clock port's net and all its loads but the pin keep
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $keep} {
+            lappend loads $iterm
+        }
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    set box [[lindex [$root_net getBTerms] 0] getBBox]
+    $inst setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 2]}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm A] connect $root_net
+    [$inst findITerm Y] connect $net
+}
+
 # Partition pins
 set partition_pins {}
 foreach entry $::macro_clock_pins {
@@ -129,26 +151,7 @@ for {set round 0} {$round < 24} {incr round} {
         utl::error FLW 967 "The top's registers and the partitions' differ by more than 400 ps; check the views."
     }
     if {$mean < $target} {
-        # One more buffer at the root of the top's own tree
-        set loads {}
-        foreach iterm [$root_net getITerms] {
-            if {[$iterm isInputSignal] && $iterm ne $spine_input} {
-                lappend loads $iterm
-            }
-        }
-        set inst [odb::dbInst_create $block $delay_master top_clock_delay_$round]
-        set bterm [lindex [$root_net getBTerms] 0]
-        set box [$bterm getBBox]
-        $inst setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 2]}]
-        $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create $block top_clock_delay_${round}_net]
-        $net setSigType CLOCK
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        [$inst findITerm A] connect $root_net
-        [$inst findITerm Y] connect $net
+        ::delay_root $block $delay_master $root_net top_clock_delay_$round $spine_input
     } else {
         ::insert_before $block $delay_master partition_clock_root_delay_$round $spine_input
         set spine_input [[$block findInst partition_clock_root_delay_$round] findITerm A]
@@ -164,4 +167,20 @@ foreach name $pin_names {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     utl::info FLW 966 [format "%s: slow %.1f ps, fast %.1f ps" $name \
         [sta::time_sta_ui [dict get $times clk slow]] [sta::time_sta_ui [dict get $times clk fast]]]
+}
+
+# Register clock tree root
+# In the test modes the tester drives clk and reg_clk in phase from one source, and the shift and capture paths
+# between them are timed as synchronous. The register clock's tree is delayed at its root until its registers' mean
+# arrival is within 10 ps of the core clock's, at the slow corner.
+set register_root [[$block findBTerm reg_clk] getNet]
+for {set round 0} {$round < 40} {incr round} {
+    set core_mean [mean_clock_arrival clk slow]
+    set register_mean [mean_clock_arrival reg_clk slow]
+    utl::info FLW 968 [format "Register clock %.1f ps, core clock %.1f ps" $register_mean $core_mean]
+    if {$register_mean >= $core_mean - 10} {
+        break
+    }
+    ::delay_root $block $delay_master $register_root register_clock_delay_$round NULL
+    estimate_parasitics -placement
 }
