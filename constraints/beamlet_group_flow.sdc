@@ -7,3 +7,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # The flow leaves scan_enable free, so that placement and repair also see the shift paths and fix their hold.
 
 source constraints/beamlet_group_interface.sdc
+
+# SCAN ENABLE
+# scan_enable is held by case analysis in every mode that sign-off times, and changes only between shift and
+# capture at the 5 ns test period. The flow leaves it free so that the shift paths through the scan flops' SI pins
+# get their hold repaired, but its own paths are left out: their hold repair put chains of a dozen buffers on it
+# and cost 290 ps of setup. Its network still gets slew and load repair.
+set_false_path -from [get_ports scan_enable]

@@ -11,3 +11,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # The flow leaves scan_enable free, so that placement and repair also see the shift paths and fix their hold.
 
 source constraints/drift_compensator_interface.sdc
+
+# SCAN ENABLE
+# scan_enable is held by case analysis in every mode that sign-off times, and changes only between shift and
+# capture at the 5 ns test period. The flow leaves it free so that the shift paths through the scan flops' SI pins
+# get their hold repaired, but its own paths are left out: their setup and hold would only add buffers to a net that
+# has no timed transition. Its network still gets slew and load repair.
+set_false_path -from [get_ports scan_enable]

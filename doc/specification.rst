@@ -434,9 +434,16 @@ write multiplexers and the assembler's byte shifter. The five buses land on the 
 mosaic, det2, det3 from west to east. The register port enters on the west edge in the channel between ``u_group0``
 and ``u_group1``, and the test ports on the north edge. Signals route up to M7, and M8 and M9 carry the supply mesh.
 
-The top's clock tree starts at the ``clk`` pin on the south edge and runs up the spine. Each partition's clock pin
-sits at mid-height of its spine-facing edge, and the top's tree drives it early by the partition's own insertion
-delay.
+The top's clock tree starts at the ``clk`` pin on the south edge. Each partition's clock pin sits at mid-height of
+its spine-facing edge and is driven by a branch of its own up the spine: a buffer every 120 um and a tap at each
+pair of pins. The south taps get delay buffers until all four pins are within 20 ps, and the top's own tree
+gets delay buffers at its root until its registers' mean arrival equals the partitions' registers' (pin arrival
+plus the insertion delay that comes with the partition's views), at SS. The ``reg_clk`` tree is delayed at its root
+to the same mean, since the test modes drive both clocks in phase from one source.
+
+At both levels the memories' clock pins are left out of the tree builder's macro tree and join the register tree at
+its nearest leaf, so that they are balanced with the registers. After the tree, each scan chain is reordered so
+that flops on one clock leaf follow each other; a chain keeps its flops and its ends.
 
 Budgets
 -------

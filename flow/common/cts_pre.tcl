@@ -25,3 +25,29 @@ puts "cts_pre: [llength $::macro_clock_pins] macro clock pins taken off their ne
 if {[llength $::macro_clock_pins] == 0} {
     utl::error FLW 920 "No macro clock pin named clk found."
 }
+
+# Buffers that placement's repair put on a clock port's net (CTS_ROOT_PORTS) would stand in front of the tree's
+# root: they go.
+set root_ports [expr {[info exists ::env(CTS_ROOT_PORTS)] ? $::env(CTS_ROOT_PORTS) : {}}]
+set root_buffers {}
+foreach bterm [$cts_block getBTerms] {
+    if {[$bterm getName] ni $root_ports} {
+        continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [$net getITermCount] == 1} {
+                lappend root_buffers [$inst getName]
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        set net $next
+    }
+}
+puts "cts_pre: [llength $root_buffers] buffers removed from the clock ports' nets: $root_buffers"
+if {[llength $root_buffers]} {
+    remove_buffers {*}$root_buffers
+}

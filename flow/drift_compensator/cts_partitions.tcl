@@ -2,8 +2,9 @@
 # Each partition's registers sit behind its own tree, so its clock pin is driven early by that insertion delay. The
 # partition pins get a branch of their own from the clock port, up the spine: a buffer every PARTITION_CLOCK_STEP um,
 # and a tap at each pair of pins that drives the west and the east partition. The south taps then get delay buffers
-# until every pin has the latest pin's arrival, and the top's own tree gets delay buffers at its root until its
-# registers' mean arrival equals the pins' arrival plus the partitions' insertion delay, at the slow corner.
+# (about 24 ps each) until every pin is within 20 ps of the latest pin's arrival, and the top's own tree gets delay
+# buffers at its root until its registers' mean arrival equals the pins' arrival plus the partitions' insertion
+# delay, at the slow corner.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
@@ -81,15 +82,16 @@ foreach bterm [$root_net getBTerms] {
 
 # Spine buffers and taps
 set tap_rows [lsort -unique -integer [lmap entry $partition_pins {lindex $entry 4}]]
-set net $root_net
+# The first buffer stands at the port, so that the port's driver sees one input.
 set y [expr {$port_y + [ord::microns_to_dbu 4]}]
-set index 0
+set net [::branch_buffer $block $branch_master partition_clock_spine_0 $spine_x $y $root_net]
+set index 1
 set tap_nets {}
 foreach tap_y $tap_rows {
     while {$y + $step < $tap_y} {
+        set y [expr {$y + $step}]
         set net [::branch_buffer $block $branch_master partition_clock_spine_$index $spine_x $y $net]
         incr index
-        set y [expr {$y + $step}]
     }
     set net [::branch_buffer $block $branch_master partition_clock_spine_$index $spine_x $tap_y $net]
     incr index
@@ -115,7 +117,7 @@ for {set round 0} {$round < 12} {incr round} {
     set latest [tcl::mathfunc::max {*}$arrivals]
     set early {}
     foreach name $pin_names arrival $arrivals {
-        if {$arrival < $latest - 5} {
+        if {$arrival < $latest - 20} {
             lappend early $name
         }
     }
