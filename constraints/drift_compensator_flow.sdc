@@ -13,8 +13,9 @@ set_case_analysis 0 [get_ports scan_mode]
 source constraints/drift_compensator_interface.sdc
 
 # SCAN ENABLE
-# scan_enable is held by case analysis in every mode that sign-off times, and changes only between shift and
-# capture at the 5 ns test period. The flow leaves it free so that the shift paths through the scan flops' SI pins
-# get their hold repaired, but its own paths are left out: their setup and hold would only add buffers to a net that
-# has no timed transition. Its network still gets slew and load repair.
-set_false_path -from [get_ports scan_enable]
+# scan_enable is held by case analysis in every mode that sign-off times, and changes only between shift and capture,
+# at the 5 ns test period. The flow leaves it free so that the shift paths through the scan flops' SI pins get their
+# hold repaired, but its own paths are bounded by the test period only and get no hold repair: their hold repair would
+# only add buffers to a net that has no timed transition. Its network still gets slew and load repair.
+set_max_delay 5000 -from [get_ports scan_enable]
+set_false_path -hold -from [get_ports scan_enable]

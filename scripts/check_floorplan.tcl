@@ -43,6 +43,10 @@ if {abs($ratio - $target_ratio) > 0.02 * $target_ratio} {
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Filler cells fill the rows after routing and are no part of the utilization.
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {$area / [$core area]}]

@@ -359,6 +359,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    # Filler cells fill the rows after routing and are no part of the utilization.
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] ne "CORE"} {
         continue

@@ -68,3 +68,9 @@ names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cf
          "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "every partition register is 16 bits wide; the port carries the top's 32-bit write data"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[26]", "cfg_rdata[27]",
+         "cfg_rdata[28]", "cfg_rdata[31]"]
+reason = "read data above bit 15 comes only from GROUP_ID (0x626700 and the lag count), in which these bits are 0"
