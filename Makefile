@@ -69,10 +69,12 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Every check of the sign-off command on a routed level, in every mode and at both corners. A run takes tens of
-# minutes; each level writes to its own folder.
+# Every check of the sign-off command on a routed level, in every mode and at every corner, with its figures
+# recorded in runs/signoff.csv. A run takes about ten minutes; each level writes to its own folder.
+SIGNOFF_CORES ?= 6
+
 signoff-%:
-	signoff run signoff/$*.toml --out build/signoff/$*
+	signoff run signoff/$*.toml --out build/signoff/$* --record -j $(SIGNOFF_CORES)
 
 # The whole design from a clean checkout: the partition to GDS, its views, the top on them to GDS, then the sign-off
 # command and the project's own checks on both levels.
