@@ -101,14 +101,27 @@ if {!$trial} {
         without_warnings "read_spef -path $partition" { read_spef -path $partition $partition_spef }
     }
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
-    puts -nonewline $annotation
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
         fail "no parasitic annotation count"
     }
-    progress "$unannotated nets without parasitics, $partial with them only in part"
+    # A driver that drives nothing, such as a clock tree's dummy load, has no wire to annotate.
+    set unannotated 0
+    set floating 0
+    foreach line [split $annotation \n] {
+        if {![regexp {^ (\S+)$} $line -> name]} { continue }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr unannotated
+            if {$unannotated <= 10} { puts "  without parasitics: $name" }
+        } else {
+            incr floating
+        }
+    }
+    progress "$unannotated nets without parasitics, $partial with them only in part, $floating drivers without loads"
+    if {$listed != $unannotated + $floating} { fail "$listed unannotated drivers listed, $unannotated + $floating read" }
     if {$unannotated + $partial > 0} { fail "nets without parasitics" }
 }
 
@@ -180,6 +193,7 @@ progress "boundary paths found"
 set name [expr {$trial ? "trial_${corner}_$mode" : "${corner}_$mode"}]
 file mkdir $out_dir
 set table [open $out_dir/$name.tsv w]
+puts $table "# Written by scripts/flat_timing.tcl."
 if {$trial} {
     puts $table "# TRIAL on placed netlists without parasitics, clocks ideal, $corner corner, $mode mode, $sdc"
 } else {
