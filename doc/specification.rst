@@ -457,3 +457,11 @@ Budgets
   3 mW per 256 x 64 macro and 8 mW per 256 x 256 macro.
 - SLVT cells: at most 32% at each level.
 - Cells: about 26,000 per partition and 15,000 at the top.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full layout pass of both levels (runs bg-04 and dc-03). That pass called for no
+RTL change: the timing paths it left are repaired in the layout, and the scan, reset and crossing structure passed
+the scan shift simulation and the four-state reset simulation. From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test, and its commit states that reason.

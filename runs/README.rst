@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each run that decided something has a record here. Timing is at SS with 5% derates and 30 ps setup uncertainty,
-before any timing repair (ideal clocks), in ps. Area is the placed cell area without macros.
+Each run that decided something has a record here. Timing is at SS with 5% derates and 30 ps setup uncertainty, in
+ps: before any timing repair with ideal clocks up to bg-03 and dc-02, and from the sign-off command on the routed
+layout from bg-04 and dc-03 on. Area is the cell area without macros.
 
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 Run      Level              Stage reached             WNS    TNS     Hold   Overflow DRC   Area (um2)
@@ -12,15 +13,24 @@ bg-02    beamlet_group      detailed placement        -83.7  -8,977  -9.2   not 
 dc-01    drift_compensator  detailed placement        0      0       -4.5   not run  --    --
 bg-03    beamlet_group      detailed placement        -19.2  -488    -7.0   not run  --    8,856
 dc-02    drift_compensator  detailed placement        0      0       -4.7   not run  --    4,208
+bg-04    beamlet_group      GDS and sign-off          -19.9  -533   -84.8  0        4     9,553
+dc-03    drift_compensator  GDS and sign-off          0      0       -33.5  0        0     4,979
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
-Hold for the partition is the placement report's worst hold slack with both corners loaded; for the top it is at
-FF. Global routing and DRC have not run at either level yet.
+Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
+the top's at FF); from bg-04 and dc-03 on it is sign-off's at FF. DRC is the router's marker count; the kit's deck
+found no judged marker in bg-04.
 
-The partition at 9 lags (bg-01, bg-02) and 7 lags (bg-03) and the top on each (dc-01, dc-02) are recorded in the
-files of the same names. ``pictures/`` holds the placed layouts of bg-03 and dc-02.
+The partition at 9 lags (bg-01, bg-02) and 7 lags (bg-03, bg-04) and the top on each (dc-01, dc-02, dc-03) are
+recorded in the files of the same names. ft-01 is the flat timing of bg-04 and dc-03, with its tables in ``flat/``
+(written by ``scripts/flat_timing.tcl``). ``signoff.csv`` holds the figures that the sign-off command recorded
+(``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02 and the routed layouts of bg-04 and dc-03:
+the ``*_routed.png`` pictures are the flow's own final routing images, the ``*_cells.png`` ones come from
+``scripts/layout_picture.py``.
 
-Checks of the project's own that were seen to fail once on a bad input: the four-state simulation without a reset
-(``make fourstate-selftest``), the placed-database check (a misspelt port, missing output delays, overlapping
-macros, an unconnected buffer, a macro without grid vias), the partition floorplan check (a macro turned to R0),
-the top floorplan check (partitions moved and mis-mirrored), and the views script (supply pins asked on M5).
+Checks of the project's own that were seen to fail once on a bad input: the flat timing script (a partition netlist
+with one cell renamed, ``make flat-timing-selftest``; also a missing SPEF, an unknown SDC port, a deleted SPEF net),
+the scan shift simulation (six broken partition netlists, ``make scan-flush-selftest``), the four-state simulation
+without a reset (``make fourstate-selftest``), the placed-database check (a misspelt port, missing output delays,
+overlapping macros, an unconnected buffer, a macro without grid vias), the partition floorplan check (a macro turned
+to R0), the top floorplan check (partitions moved and mis-mirrored), and the views script (supply pins asked on M5).

@@ -50,9 +50,12 @@ Power at TT, workload           57.2 mW (35.0 mW of it the six memories at 3 mW 
 Wire length, vias               321,313 um, 608,804
 =============================== ==================================================================================
 
-The checks gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics,
-sdc, constrained and exceptions found nothing; they read as failed in this run only because ``signoff/pending``
-still held their rows from before routing, which are removed. Coverage (99.3% lines, 97.9% branches) and mutants
+In the first sign-off run the checks gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir,
+drc, lvs, corners, parasitics, sdc, constrained and exceptions found nothing; they read as failed only because
+``signoff/pending`` still held their rows from before routing. With those rows removed and the constant read-data
+bits listed, the same layout was run again with ``--record`` (``make signoff-beamlet_group``, 4 cores, 26 minutes
+beside the top's runs): ``SIGNOFF OPEN beamlet_group (not signed off): 24 passed; open: routing, slack, clocks,
+electrical``, each open item with its row in ``signoff/pending``. Coverage (99.3% lines, 97.9% branches) and mutants
 (29 of 30, 19 of 20) pass.
 
 Causes read from the reports
@@ -65,8 +68,8 @@ Causes read from the reports
 - Output setup: the output queue's read pointer selects all 64 bits of ``pix_data``.
 - Router markers: the upper memory of each stacked pair abuts the one below, and its lowest pin is too close to the
   lower memory's obstruction.
-- ``structure:constant_output``: the eight bits of ``cfg_rdata`` that are 0 in ``GROUP_ID`` are now listed under
-  ``[[allow]]``; this run read them as unlisted.
+- ``structure:constant_output``: the eight bits of ``cfg_rdata`` that are 0 in ``GROUP_ID`` were unlisted in the
+  first run and are listed under ``[[allow]]`` for the second.
 
 Next: an ECO on the routed database that moves those leaf buffers into the channel and repairs setup and hold, and
 a gap of whole M4 tracks between stacked memories at the next floorplan.
