@@ -50,8 +50,10 @@ Sign-off
 ``make signoff-drift_compensator`` (7 cores, every group, modes func, shift and capture, corners SS, TT and FF),
 with the final views and GDS of bg-04. From ``build/signoff_dc.log`` as far as it had run when this was written:
 lock, placement, size, design, structure, crossings, grid, equiv, bench, parasitics, corners, coverage, clocks,
-exceptions, constrained, sdc, macros, lvs, power, rtl, ir, routing and gatesim pass; antenna is not applicable (the
-kit has no antenna rules).
+exceptions, constrained, sdc, macros, lvs, power, rtl, ir, routing, gatesim and mutants pass; antenna is not
+applicable (the kit has no antenna rules); electrical and slack fail as below. The deck (drc), levels, goals and
+record had not finished after 44 minutes, when this pass ended, so the run has no verdict, its figures (power, IR
+drop) are not in this record and it wrote no row to ``signoff.csv``.
 
 =============================== ==================================================================================
 Setup                           met in every mode and at every corner

@@ -11,7 +11,8 @@ Routed partition (run bg-04): the six memories in two mirrored columns on the we
 spine-facing east edge, pins on that edge.
 
 **The design is not signed off.** Both levels have been taken through the first full pass to GDS and run through
-`signoff` in every mode and at every corner; neither says SIGNOFF PASS. What fails is listed in `signoff/pending`
+`signoff` in every mode and at every corner; neither says SIGNOFF PASS. The partition's run is open (bg-04); the
+top's run had finished every check but the DRC deck, levels, goals and record when the pass ended (dc-03). What fails is listed in `signoff/pending`
 with its figure and cause, and summarised below.
 
 ## Targets and results
