@@ -6,16 +6,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
 set sdc_mode flow
-# The flow times the functional mode, with scan_mode low as there.
-set_case_analysis 0 [get_ports scan_mode]
-# The flow leaves scan_enable free, so that placement and repair also see the shift paths and fix their hold.
+# The flow times the functional and the test paths together. It leaves scan_mode and scan_enable free, so that
+# placement and repair also see the shift paths and the reset bypass, fix their hold, and buffer both nets.
 
 source constraints/drift_compensator_interface.sdc
 
-# SCAN ENABLE
+# SCAN ENABLE AND SCAN MODE
 # scan_enable is held by case analysis in every mode that sign-off times, and changes only between shift and capture,
-# at the 5 ns test period. The flow leaves it free so that the shift paths through the scan flops' SI pins get their
-# hold repaired, but its own paths are bounded by the test period only and get no hold repair: their hold repair would
-# only add buffers to a net that has no timed transition. Its network still gets slew and load repair.
-set_max_delay 5000 -from [get_ports scan_enable]
-set_false_path -hold -from [get_ports scan_enable]
+# at the 5 ns test period. scan_mode is held in every mode and changes only between functional use and test. The flow
+# leaves both free so that the shift paths through the scan flops' SI pins and the reset bypass get their hold
+# repaired, but their own paths are bounded by the test period only and get no hold repair: their hold repair would
+# only add buffers to nets that have no timed transition. Their networks still get slew and load repair.
+set_max_delay 5000 -from [get_ports {scan_enable scan_mode}]
+set_false_path -hold -from [get_ports {scan_enable scan_mode}]

@@ -34,6 +34,7 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_CHANNEL = 14
+export MACRO_STACK_GAP = 0.48
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -57,11 +58,17 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/../common/cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/../common/cts_post.tcl
 export CTS_SDC = constraints/beamlet_group_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leaf nets whose loads lie across a memory column from their buffer get a second buffer beside those loads
+# (flow/common/clock_split.tcl).
+export CLOCK_SPLIT_COLUMNS = 1
 
 # TIMING REPAIR AND ROUTING
 # Hold is repaired with 10 ps to spare at both corners: flat timing reads a partition's hold 4 to 6 ps worse than
 # the partition alone.
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired with 20 ps to spare: the first routed partition (bg-04) lost about 20 ps on its pixel outputs
+# between the tree and sign-off.
+export SETUP_SLACK_MARGIN = 20
 
 # The router stops after 30 rounds, so that a run that does not converge ends with its markers reported.
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -41,6 +41,12 @@ proc ::cts_net_driver_xy {net} {
     return {}
 }
 
+# A level whose memories stand in columns (CLOCK_SPLIT_COLUMNS) first gives leaf nets that cross a column a second
+# driver on the far side.
+if {[info exists ::env(CLOCK_SPLIT_COLUMNS)] && $::env(CLOCK_SPLIT_COLUMNS)} {
+    source [file join [file dirname [info script]] clock_split.tcl]
+}
+
 set cts_block [ord::get_db_block]
 set macro_left {}
 foreach entry $::macro_clock_pins {
