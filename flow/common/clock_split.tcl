@@ -9,7 +9,7 @@
 # both lie within the column's height and on opposite sides of it.
 
 set split_block [ord::get_db_block]
-set split_halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set split_halo [ord::microns_to_dbu $::env(CLOCK_SPLIT_HALO)]
 
 # Columns: memories grouped by their west edge.
 set ::split_columns {}

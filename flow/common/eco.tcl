@@ -9,8 +9,10 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+# The flow's extraction of the final database serves both corners (the kit has one set of RC rules).
+set eco_spef [expr {[env_var_exists_and_non_empty ECO_SPEF] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    read_spef -corner $corner $eco_spef
 }
 report_tns
 report_wns
@@ -28,9 +30,23 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# Only new and resized cells move: the others are locked while the new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 982 "ECO: [llength [$block getInsts]] cells, [llength $locked] held in place."
 
 # Nets whose pins changed
 set changed {}
@@ -55,7 +71,16 @@ dict for {name net} $changed {
 }
 utl::info FLW 981 "ECO: [dict size $changed] nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# The router's arguments are those of the flow's detailed route.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+if {![design_is_routed]} {
+    utl::error FLW 983 "ECO: nets are left unrouted."
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
