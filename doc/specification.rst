@@ -412,7 +412,9 @@ Partition
 The partition is a 2:1 rectangle with its long edges north to south, sized at 53% starting utilization. The
 spine-facing edge is east in the partition's own frame. The six ``fakeram_256x64`` macros (16.72 x 42 um, all signal
 pins on M4 along one 42 um side, M1 to M4 blocked over the whole macro) stand in two columns of three along the west
-edge, all mirrored so that their pins face east. Between the columns is a placeable channel of at least 10 um for the
+edge, all mirrored so that their pins face east. Stacked memories stand 0.48 um (10 M4 tracks) apart, with their
+bottom edges on the M4 track grid, so that the lowest pin of each upper memory can be reached clear of the
+obstruction of the memory below. Between the columns is a placeable channel of at least 10 um for the
 west column's registers and hold buffers. The west column's nets cross the east column on M5 and M6, and a quarter
 of the M6 tracks over the east column are kept free for them. The logic fills the strip between the east column and
 the east edge. All signal pins are on the east edge, the stream input at its south end and the outputs at its north
@@ -442,7 +444,10 @@ plus the insertion delay that comes with the partition's views), at SS. The ``re
 to the same mean, since the test modes drive both clocks in phase from one source.
 
 At both levels the memories' clock pins are left out of the tree builder's macro tree and join the register tree at
-its nearest leaf, so that they are balanced with the registers. After the tree, each scan chain is reordered so
+its nearest leaf, so that they are balanced with the registers. In the partition, a leaf of the tree whose registers
+lie across a memory column from its buffer gets a second buffer on their side of the column, on the same input net,
+since the metal over the columns is kept for the memories' nets and a leaf net that crosses is routed round the
+column's end. After the tree, each scan chain is reordered so
 that flops on one clock leaf follow each other; a chain keeps its flops and its ends.
 
 Budgets

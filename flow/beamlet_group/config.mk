@@ -68,9 +68,8 @@ export CLOCK_SPLIT_HALO = $(MACRO_ROWS_HALO_X)
 # Hold is repaired with 10 ps to spare at both corners: flat timing reads a partition's hold 4 to 6 ps worse than
 # the partition alone.
 export HOLD_SLACK_MARGIN = 10
-# Setup is repaired with 20 ps to spare: the first routed partition (bg-04) lost about 20 ps on its pixel outputs
-# between the tree and sign-off.
-export SETUP_SLACK_MARGIN = 20
+# The tree stage's last hold buffers go only where the setup slack at the slow corner is at least this, in ps.
+export HOLD_LEFT_SETUP_FLOOR = 30
 
 # The router stops after 30 rounds, so that a run that does not converge ends with its markers reported.
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -113,16 +113,26 @@ repair_timing_helper
 
 # HOLD LEFT OVER
 # repair_timing leaves a few hold misses (RSZ-0064), such as a scan input fed from its port buffer: each gets a
-# buffer in front of its pin, a round at a time, until it meets half the hold margin at the fast corner.
+# buffer in front of its pin, a round at a time, until it meets half the hold margin at the fast corner. A pin whose
+# setup slack is below HOLD_LEFT_SETUP_FLOOR ps gets none, since a buffer there would only trade the hold miss for a
+# setup miss (on bg-05's first attempt, four rounds put 60 ps on rst_n's path to the output queue's read pointer).
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
 set hold_buffer $::env(HOLD_BUF_CELL)
+set setup_floor $::env(HOLD_LEFT_SETUP_FLOOR)
 for {set round 0} {$round < 6} {incr round} {
     set endpoints {}
+    set kept 0
     foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_target -group_path_count 5000 \
                       -endpoint_path_count 1] {
-        lappend endpoints [get_full_name [get_property $path endpoint]]
+        set pin [get_property $path endpoint]
+        if {[get_property $pin slack_max] < $setup_floor} {
+            incr kept
+            continue
+        }
+        lappend endpoints [get_full_name $pin]
     }
-    utl::info FLW 924 "Hold round $round: [llength $endpoints] endpoints below $hold_target ps at the fast corner."
+    utl::info FLW 924 "Hold round $round: [llength $endpoints] endpoints below $hold_target ps at the fast corner\
+        get a buffer, $kept more are left for want of setup slack."
     if {![llength $endpoints]} {
         break
     }

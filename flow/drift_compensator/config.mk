@@ -72,6 +72,8 @@ export PARTITION_INSERTION_SLOW = $(BEAMLET_GROUP_VIEWS)/beamlet_group_slow.inse
 
 # TIMING REPAIR AND ROUTING
 export HOLD_SLACK_MARGIN = 10
+# The tree stage's last hold buffers go only where the setup slack at the slow corner is at least this, in ps.
+export HOLD_LEFT_SETUP_FLOOR = 30
 
 # The router stops after 30 rounds, so that a run that does not converge ends with its markers reported.
 export DETAILED_ROUTE_END_ITERATION = 30
