@@ -78,15 +78,22 @@ signoff-%:
 
 # The whole design from a clean checkout: the partition to GDS, its views, the top on them to GDS, then the sign-off
 # command and the project's own checks on both levels.
-.PHONY: signoff layout handoff
-layout:
+.PHONY: signoff signoff-checks layout layout-beamlet_group layout-drift_compensator handoff
+layout: layout-beamlet_group layout-drift_compensator
+
+layout-beamlet_group:
 	$(MAKE) --no-print-directory beamlet_group-synth beamlet_group-floorplan beamlet_group-place
 	$(MAKE) --no-print-directory beamlet_group-layout
 	$(MAKE) --no-print-directory beamlet_group-views
+
+layout-drift_compensator:
 	$(MAKE) --no-print-directory drift_compensator-synth drift_compensator-floorplan drift_compensator-place
 	$(MAKE) --no-print-directory drift_compensator-layout
 
 signoff: layout
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
 	@failed=0; \
 	for step in signoff-beamlet_group signoff-drift_compensator beamlet_group-final-reports \
 	    drift_compensator-final-reports scan-flush-beamlet_group scan-flush-drift_compensator flat-timing handoff; do \

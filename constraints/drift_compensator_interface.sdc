@@ -88,9 +88,12 @@ if {$sdc_mode in {shift capture}} {
     set_input_delay {*}$core_outside 0 [get_ports rst_n]
     set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
     # rst_n is bounded from the pin to its synchronizer's first stage, whose hold is not checked in functional mode.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+    # The flow leaves scan_mode free, so it also sees the reset bypass from the pins to every register, which only
+    # the test modes use, at the 5 ns test period: there the bound is that period.
+    set reset_bound [expr {$sdc_mode eq "flow" ? 5000 : 1000}]
+    set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
     # reg_rst_n likewise, to the first stage of the register port's reset synchronizer.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports reg_rst_n]
+    set_max_delay $reset_bound -ignore_clock_latency -from [get_ports reg_rst_n]
     # The flow keeps the hold checks of both resets, which shift and capture time through the reset bypass with the
     # same minimum input delay of 0, so that hold repair covers the test modes.
     if {$sdc_mode eq "func"} {
