@@ -15,16 +15,19 @@ bg-03    beamlet_group      detailed placement        -19.2  -488    -7.0   not 
 dc-02    drift_compensator  detailed placement        0      0       -4.7   not run  --    4,208
 bg-04    beamlet_group      GDS and sign-off          -19.9  -533   -84.8  0        4     9,553
 dc-03    drift_compensator  GDS and sign-off          0      0       -33.5  0        0     4,979
+bg-05    beamlet_group      GDS and sign-off          0      0       -29.6  0        0     9,482
+dc-04    drift_compensator  GDS and sign-off          0      0       -10.5  0        0     4,592
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
 Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
 the top's at FF); from bg-04 and dc-03 on it is sign-off's at FF. DRC is the router's marker count; the kit's deck
 found no judged marker in bg-04.
 
-The partition at 9 lags (bg-01, bg-02) and 7 lags (bg-03, bg-04) and the top on each (dc-01, dc-02, dc-03) are
-recorded in the files of the same names. ft-01 is the flat timing of bg-04 and dc-03, with its tables in ``flat/``
-(written by ``scripts/flat_timing.tcl``). ``signoff.csv`` holds the figures that the sign-off command recorded
-(``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02 and the routed layouts of bg-04 and dc-03:
+The partition at 9 lags (bg-01, bg-02) and 7 lags (bg-03, bg-04, bg-05) and the top on each (dc-01 to dc-04) are
+recorded in the files of the same names; bg-05 and dc-04 are the run of ``make signoff`` from a clean checkout.
+ft-01 is the flat timing of bg-04 and dc-03 and ft-02 that of bg-05 and dc-04, with their tables in ``flat/ft-01``
+and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ``signoff.csv`` holds the figures that the sign-off command recorded
+(``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02 and the routed layouts of bg-05 and dc-04:
 the ``*_routed.png`` pictures are the flow's own final routing images, the ``*_cells.png`` ones come from
 ``scripts/layout_picture.py``.
 
@@ -33,4 +36,5 @@ with one cell renamed, ``make flat-timing-selftest``; also a missing SPEF, an un
 the scan shift simulation (six broken partition netlists, ``make scan-flush-selftest``), the four-state simulation
 without a reset (``make fourstate-selftest``), the placed-database check (a misspelt port, missing output delays,
 overlapping macros, an unconnected buffer, a macro without grid vias), the partition floorplan check (a macro turned
-to R0), the top floorplan check (partitions moved and mis-mirrored), and the views script (supply pins asked on M5).
+to R0), the top floorplan check (partitions moved and mis-mirrored), the views script (supply pins asked on M5), and the
+partition's memory placement (a stack gap of 0.5 um, not a whole number of M4 tracks: FLW-0912).

@@ -76,3 +76,4 @@ a gap of whole M4 tracks between stacked memories at the next floorplan.
 
 Pictures: ``pictures/beamlet_group_routed.png`` (the flow's final routing image) and
 ``pictures/beamlet_group_routed_cells.png`` (``scripts/layout_picture.py``).
+The files now hold bg-05's layout; this run's pictures are those of commit 105e635.

@@ -76,3 +76,4 @@ and ``scan-flush-drift_compensator``: 8 partition chains of 1,612 and 1,613 flop
 
 Pictures: ``pictures/drift_compensator_routed.png`` (the flow's final routing image) and
 ``pictures/drift_compensator_routed_cells.png`` (``scripts/layout_picture.py``).
+The files now hold dc-04's layout; this run's pictures are those of commit 0ab7891.

@@ -7,13 +7,14 @@ hardened partition `beamlet_group` (eight beamlets, six 256 x 64 memories) place
 
 ![routed partition](runs/pictures/beamlet_group_routed.png)
 
-Routed partition (run bg-04): the six memories in two mirrored columns on the west side, logic toward the
+Routed partition (run bg-05): the six memories in two mirrored columns on the west side, logic toward the
 spine-facing east edge, pins on that edge.
 
-**The design is not signed off.** Both levels have been taken through the first full pass to GDS and run through
-`signoff` in every mode and at every corner; neither says SIGNOFF PASS. The partition's run is open (bg-04); the
-top's run had finished every check but the DRC deck, levels, goals and record when the pass ended (dc-03). What fails is listed in `signoff/pending`
-with its figure and cause, and summarised below.
+**The design is not signed off.** Both levels have been built to GDS by `make signoff` from a clean checkout and
+run through `signoff` in every mode and at every corner; neither says SIGNOFF PASS. The partition's run (bg-05) is
+open on hold at its input registers and one clock pin's slew; the top's run (dc-04) is open on hold at
+its scan inputs, one pin's slew and the `levels` check, which waits for the partition. What fails is
+listed in `signoff/pending` with its figure and cause, and summarised below.
 
 ## Targets and results
 
@@ -21,22 +22,22 @@ Figures name the run that made them (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition -19.9 ps (pixel outputs; -2.5 ps inside); top met in every mode and corner (the func SDC); flat: -38.2 ps only on the south partitions' scan inputs in func mode | bg-04, dc-03 |
-| hold at FF, TT, SS | slack >= 0 | partition -84.8 / -54.2 / -22.8 ps; top -22.2 ps at SS in func (scan inputs, 4 endpoints), -48.7 ps at SS in shift and capture (`reg_rst_n` into its synchronizer) | bg-04, dc-03 |
-| clock slew at TT | at most 60 ps | partition 385.5 ps on 58 pins; top within the limit (`clocks` passes) | bg-04, dc-03 |
-| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.5% after routing (111.24 x 224.64 um core) | bg-04 |
-| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-03 |
-| SLVT share | at most 32% per level | partition 6.1%, top 16.0% | bg-04, dc-03 |
-| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; partition 4 router markers, top no marker | bg-04, dc-03 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.36%; top within 2.25% (`ir` passes, from the bump sources) | bg-04, dc-03 |
-| power at TT, workload | -- | partition 57.2 mW; top see run dc-03 | bg-04, dc-03 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +1.2 ps (met in every mode and corner); top met in every mode and corner (+1.8 ps at SS in func); flat: -88.5 ps only on the south partitions' scan inputs in func mode | bg-05, dc-04, ft-02 |
+| hold at FF, TT, SS | slack >= 0 | partition -29.6 / -31.5 / -38.3 ps, 111 endpoints at FF, all at the input registers; top -10.5 / -11.5 / -21.9 ps, 7 endpoints at FF (scan inputs into top scan flops, one configuration input of `u_group0`) | bg-05, dc-04 |
+| clock slew at TT | at most 60 ps | partition 66.8 ps on 1 of 12,901 pins (385.5 ps on 58 in bg-04); top within the limit (`clocks` passes) | bg-05, dc-04 |
+| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.3% after routing (111.24 x 224.64 um core) | bg-05 |
+| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-04 |
+| SLVT share | at most 32% per level | partition 5.9%, top 16.9% | bg-05, dc-04 |
+| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-05, dc-04 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.33%; top 1.60% (11.2 mV, from the bump sources) | bg-05, dc-04 |
+| power at TT, workload | -- | partition 57.1 mW; top 283.2 mW, the four partitions and the row buffer's memories included | bg-05, dc-04 |
 | eight updates after a line | at most 128 cycles | 81 cycles | partition bench, workload |
 | partition line time | at most 4,224 cycles | 4,102 cycles | partition bench, workload |
 | mosaic row time | at most 4,224 cycles | 2,063 cycles | top bench, workload |
-| cells per partition | about 26,000 (ceiling 52,000) | 60,431 routed (51,980 without buffers) | bg-04 |
-| cells at the top | about 15,000 (ceiling 30,000) | 33,233 routed (22,446 without buffers and ties; 6,204 hold buffers) | dc-03 |
+| cells per partition | about 26,000 (ceiling 52,000) | 59,532 routed (51,988 without buffers) | bg-05 |
+| cells at the top | about 15,000 (ceiling 30,000) | 31,626 routed (22,474 without buffers and ties; 5,282 hold buffers) | dc-04 |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | `make bench` |
-| flat timing, per partition port group | -- | setup met at every boundary in func mode but the south copies' scan inputs (-38.2 ps at SS); hold -84.7 ps inside each copy at FF, -2.9 ps at worst on a boundary | ft-01 |
+| flat timing, per partition port group | -- | setup met at every boundary in func mode but the south copies' scan inputs (-88.5 ps at SS); hold inside each copy +2.7 ps at FF, on the boundaries -17.6 ps at worst (FF) | ft-02 |
 
 ## Status
 
@@ -48,14 +49,22 @@ of all 8 partition chains and all 40 top chains; both levels routed to GDS; the 
 on the routed databases.
 
 Open (each with its row in `signoff/pending`):
-- Partition (bg-04): 58 flops of the correlator's reference words, in the channel between the memory columns, hang
-  on leaf buffers placed east of the east column, which gives 385 ps of clock slew there and the hold misses at
-  FF; the pixel outputs miss setup by 19.9 ps; four router markers where the upper memory of each stacked pair
-  abuts the one below. The fixes (an ECO that moves those leaf buffers into the channel and repairs timing, and a
-  gap of whole M4 tracks between stacked memories) are the next pass.
-- Top (dc-03): the `scan_mode` net has 1.6 ns of slew at 69 pins, since the flow holds it constant and repair left it unbuffered; hold misses of 22 ps on four scan inputs and of 49 ps on `reg_rst_n` into its synchronizer in the test modes, which the flow does not time.
+- Partition (bg-05): hold at the input registers (`stream_data`, from `in_data` and `scan_in`): -38.3 ps at SS and
+  -29.6 ps at FF, 111 endpoints at FF. Their clocks arrive about 68 ps after the register that the input budgets
+  refer to, so the window between the 200 ps input budget (setup +1.2 ps at `in_data[44]`) and hold is a few ps
+  wide; the scan inputs' misses stand behind their port buffers, where the global-route repair left them. One clock pin
+  (`u_line_memory.read_select[1]`) has 66.8 ps of slew against 60. The next step is an ECO on the routed database
+  (`make beamlet_group-eco`, flow/common/eco.tcl). It was tried once, on bg-04's database at 3 threads: its repair
+  took hold from -84.8 to -14.1 ps and setup from -9.0 to -4.0 ps on the flow's parasitics, but its detailed route
+  still had 1,185 markers in its second round after 54 minutes and was stopped to leave memory for bg-05.
+- Top (dc-04): hold -21.9 ps at SS and -10.5 ps at FF on the top's scan inputs into its own scan flops and, at
+  FF, -5.6 ps into `u_group0`'s configuration input; one pin 1.6 ps over the 320 ps slew limit at SS. The
+  `scan_mode` net and the `reg_rst_n` hold misses of dc-03 are gone.
+- Flat timing (ft-02) shows boundary hold misses at FF (up to -17.6 ps, from `u_group3`'s estimate output into the
+  assembler) that the top's sign-off, reading the partitions through their views, shows only in part; and -88.5 ps of setup
+  at SS in func mode on the south copies' scan inputs. These are the figures for the rebudget.
 - The top's `levels` check needs a partition run that passes.
-- Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-04). The die grew from the plan's
+- Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-05, dc-04). The die grew from the plan's
   310 x 388 um to 376 x 470 um with them.
 - Surviving mutants, each examined: `u_correlator.add_valid`'s reset constant, which changes no output (the
   estimator ignores the stray score and every accumulator reloads at a line's first term);
@@ -63,8 +72,10 @@ Open (each with its row in `signoff/pending`):
   allows; `u_mosaic_assembler.head_load`, which changes a value in the one cycle in which nothing reads it.
 - The top's scan chain 0 mixes 87 `reg_clk` flops with `clk` flops without lockup latches; the test modes time the
   two clocks as one, and their trees are balanced at the root, so its hold rests on that balance.
-- `make signoff` has not yet run from a clean checkout: the stages that it chains ran one by one in this pass
-  (bg-04, dc-03), and a whole run takes longer than the pass left.
+- `make signoff` from a clean checkout (bg-05, dc-04) did not run uninterrupted: started at one commit, it built the
+  partition, was stopped in the top's tree stage by a fault of the top's flow SDC, and its top and checks ran from
+  the same clone at the commit with the fix (`make layout-drift_compensator signoff-checks`); the project's own
+  steps of the checks ran beside the top's sign-off run. A whole run takes about four hours at 12 threads.
 - The 13-lag partition runs only the estimator case (`make bench-lags13`), on a copy of the RTL with that default,
   because the sign-off bench may not override parameters.
 
@@ -103,6 +114,7 @@ and Python 3 with pytest.
     make flat-timing                 both levels flat, at SS and FF, in every mode
     make scan-flush-beamlet_group    scan shift simulation (also -drift_compensator, scan-flush-selftest)
     make handoff                     GDS, netlist, SPEF, SDC and the partition's LEF and Liberty in build/handoff
-    make signoff                     all of the above from a clean checkout
+    make signoff                     all of the above from a clean checkout: layout-beamlet_group,
+                                     layout-drift_compensator, then signoff-checks
 
 `build/` holds every result and is not part of the repository.
