@@ -10,7 +10,8 @@ modes use, at 5 ns. The run was stopped there, the bound was set to the test per
 ``signoff-checks``), the clone was brought to that commit, and ``make layout-drift_compensator`` and
 ``make signoff-checks`` ran in it on bg-05's views and GDS. The project's own steps of ``signoff-checks`` (final
 reports, scan shift simulation, flat timing) were also run by their targets beside the top's sign-off run, to fit
-the pass; their results are the ones recorded here and in ft-02.
+the pass; ``signoff-checks`` then ran them again itself, gave the same flat timing tables byte for byte, copied the
+hand-off views and ended with ``signoff: 0 steps failed`` (the command exits 0 on an open verdict).
 
 Changes against dc-03: the flow's SDC leaves ``scan_mode`` free (as ``scan_enable``) and keeps the resets' hold
 checks, so that repair buffers the ``scan_mode`` net and covers the reset paths that the test modes time; the top is

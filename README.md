@@ -74,8 +74,8 @@ Open (each with its row in `signoff/pending`):
   two clocks as one, and their trees are balanced at the root, so its hold rests on that balance.
 - `make signoff` from a clean checkout (bg-05, dc-04) did not run uninterrupted: started at one commit, it built the
   partition, was stopped in the top's tree stage by a fault of the top's flow SDC, and its top and checks ran from
-  the same clone at the commit with the fix (`make layout-drift_compensator signoff-checks`); the project's own
-  steps of the checks ran beside the top's sign-off run. A whole run takes about four hours at 12 threads.
+  the same clone at the commit with the fix (`make layout-drift_compensator signoff-checks`), which then ran to its
+  end. A whole run takes about four hours at 12 threads.
 - The 13-lag partition runs only the estimator case (`make bench-lags13`), on a copy of the RTL with that default,
   because the sign-off bench may not override parameters.
 
