@@ -78,7 +78,9 @@ Causes read from the reports
 - Hold: the input registers' clocks arrive about 68 ps after the register that the input budgets refer to at SS,
   so the window between the 200 ps input budget (setup, +1.2 ps at ``in_data[44]``) and hold is a few ps wide at
   ``in_data``, and the scan inputs' hold buffers stand behind their port buffers, where repair does not insert.
-- Clock slew: one pin at 66.8 ps, on a leaf net that was not split.
+- Clock slew: one pin at 66.8 ps. ``u_line_memory.read_select[1]`` shares its leaf net
+  (``clknet_leaf_14_clk_regs``, buffer at x = 22.5, y = 150.7 um) with the clock pin of the west column's middle
+  memory, which the tree hooks hang on the nearest leaf after the tree, so the net runs down to that pin.
 
 Pictures: ``pictures/beamlet_group_routed.png`` (the flow's final routing image) and
 ``pictures/beamlet_group_routed_cells.png`` (``scripts/layout_picture.py``).
