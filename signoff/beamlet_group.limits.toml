@@ -31,3 +31,7 @@ max = 128
 [[goal]]
 figure = "bench_line_cycles"
 max = 4224
+
+[[goal]]
+figure = "die_area_um2"
+max = 25750

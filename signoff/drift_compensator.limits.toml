@@ -75,3 +75,7 @@ macro_mw.fakeram7_256x256 = 8.0
 [[goal]]
 figure = "bench_row_cycles"
 max = 4224
+
+[[goal]]
+figure = "die_area_um2"
+max = 177000
