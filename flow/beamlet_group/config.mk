@@ -63,6 +63,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SPLIT_COLUMNS = 1
 # The second buffer stands this far off the column, the memories' halo (the flow erases MACRO_ROWS_HALO_X by then).
 export CLOCK_SPLIT_HALO = $(MACRO_ROWS_HALO_X)
+# Each memory's own leaf buffer stands this far off the memory (cts_post.tcl).
+export MEMORY_CLOCK_HALO = $(MACRO_ROWS_HALO_X)
 
 # TIMING REPAIR AND ROUTING
 # Hold is repaired with 10 ps to spare at both corners: flat timing reads a partition's hold 4 to 6 ps worse than

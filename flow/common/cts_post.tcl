@@ -1,6 +1,8 @@
 # CLOCK TREE, AFTER
-# Memory clock pins go onto the register tree: each joins the leaf net, below the net that it was taken from, whose
-# driver is nearest to it. Other macros' clock pins (hardened blocks) are left to CTS_MACRO_TCL, which a level that
+# Memory clock pins go onto the register tree, each on a leaf buffer of its own. The buffer is a copy of the leaf
+# buffer nearest to the pin, fed from the same net, and stands beside the pin just off the memory's halo. A memory
+# pin that shared a register leaf pulled that leaf's wire down the memory column (bg-05: 66.8 ps of slew at a
+# register on such a leaf). Other macros' clock pins (hardened blocks) are left to CTS_MACRO_TCL, which a level that
 # has them names.
 proc ::cts_leaf_nets {net} {
     # Nets below $net through buffers (the tree's own and those that repair put on the clock before it) that clock at
@@ -84,10 +86,52 @@ foreach entry $::macro_clock_pins {
     if {$best eq "NULL"} {
         utl::error FLW 922 "No leaf net below $net_name for $inst_name/$pin_name."
     }
-    $iterm connect $best
-    puts [format "cts_post: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set leaf_master [$leaf_driver getMaster]
+    set parent NULL
+    foreach leaf_iterm [$leaf_driver getITerms] {
+        if {[$leaf_iterm isInputSignal] && [$leaf_iterm getSigType] ni {POWER GROUND}} {
+            set parent [$leaf_iterm getNet]
+        }
+    }
+    if {$parent eq "NULL"} {
+        utl::error FLW 926 "Leaf buffer [$leaf_driver getName] of $inst_name/$pin_name has no input net."
+    }
+
+    # Off the memory's edge on the pin's side, centred on the pin
+    set halo [ord::microns_to_dbu $::env(MEMORY_CLOCK_HALO)]
+    set box [$inst getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set bx [expr {[$box xMin] - $halo - [$leaf_master getWidth]}]
+    } else {
+        set bx [expr {[$box xMax] + $halo}]
+    }
+    set by [expr {$y - [$leaf_master getHeight] / 2}]
+    set core [$cts_block getCoreArea]
+    set bx [expr {max([$core xMin], min($bx, [$core xMax] - [$leaf_master getWidth]))}]
+    set by [expr {max([$core yMin], min($by, [$core yMax] - [$leaf_master getHeight]))}]
+
+    set index [llength [$cts_block getInsts]]
+    set buffer [odb::dbInst_create $cts_block $leaf_master clkmem_$index]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $cts_block clkmem_${index}_net]
+    $buffer_net setSigType CLOCK
+    foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$buffer_iterm isInputSignal]} {
+            $buffer_iterm connect $parent
+        } elseif {[$buffer_iterm isOutputSignal]} {
+            $buffer_iterm connect $buffer_net
+        }
+    }
+    $iterm connect $buffer_net
+    puts [format "cts_post: %s/%s on clkmem_%d, a copy of %s fed from %s" $inst_name $pin_name $index \
+        [$leaf_driver getName] [$parent getName]]
 }
+global_connect
 set ::macro_clock_pins $macro_left
 if {[info exists ::env(CTS_MACRO_TCL)] && $::env(CTS_MACRO_TCL) ne ""} {
     source $::env(CTS_MACRO_TCL)

@@ -66,6 +66,8 @@ export POST_CTS_TCL = $(DESIGN_DIR)/../common/cts_post.tcl
 export CTS_MACRO_TCL = $(DESIGN_DIR)/cts_partitions.tcl
 export CTS_SDC = constraints/drift_compensator_flow.sdc
 export CTS_ROOT_PORTS = clk reg_clk
+# Each memory's own leaf buffer stands this far off the memory (cts_post.tcl).
+export MEMORY_CLOCK_HALO = $(MACRO_ROWS_HALO_X)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_CLOCK_STEP = 120
 export PARTITION_INSERTION_SLOW = $(BEAMLET_GROUP_VIEWS)/beamlet_group_slow.insertion
