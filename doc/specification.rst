@@ -450,13 +450,80 @@ since the metal over the columns is kept for the memories' nets and a leaf net t
 column's end. After the tree, each scan chain is reordered so
 that flops on one clock leaf follow each other; a chain keeps its flops and its ends.
 
+Partition port budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition has one constraint set for its four placements. Each port group gets an outside delay, which the top
+may take from the partition's reference (the mean clock arrival at the partition's registers) to the pin or from the
+pin onward, and a minimum delay. The first budget gave every input 200 ps inside and every output 300 ps, with a
+minimum of 0. It was set again once from flat timing of the routed design (run ft-02, partition bg-05 and top
+dc-04), in which every copy's port paths were measured against that copy's own reference, at SS for the outside
+delay and at SS and FF for the minimum.
+
+We take the worst of the four copies and add margins:
+
+- Setup margin, 50 ps. The top is rebuilt on the new budget, and its port paths are placed and repaired again. A
+  repeater stage on a port path costs 30 to 40 ps at SS, and the measurement counts from the mean arrival, while
+  sign-off launches from the reference register's late arrival, 5% of the partition's insertion delay (about 17 ps at
+  SS) later.
+- Hold margin, 20 ps. The same 5% of the insertion delay, now early, and the 10 ps hold margin to which the top's
+  repair works, less the few ps that flat timing reads worse than either level alone.
+
+The outside delay is the measured worst plus 50 ps, rounded up to 10 ps, and the minimum is the measured least less
+20 ps, rounded down to 10 ps. A negative minimum means the partition must hold its outputs (or tolerate its inputs)
+for that long after the reference. The scan inputs are the exception: the measured 866 ps plus the margin would leave
+the partition less than its port buffer and the first flop's setup, so the partition keeps 150 ps and the top must
+bring its scan paths under 800 ps at SS. ``scan_enable`` is not timed against a register at the top and keeps its
+first budget.
+
+The outside delays in ps, at SS:
+
+============  =========  =====  ========  ========  ========  ========  ======  ======
+Port group    Direction  Old    u_group0  u_group1  u_group2  u_group3  New     Inside
+============  =========  =====  ========  ========  ========  ========  ======  ======
+in_*          input      800    169.0     468.3     188.2     470.8     530     470
+pix_ready     input      800    216.4     304.5     214.5     293.6     360     640
+pix_*         output     700    433.6     470.8     433.8     498.6     550     450
+est_ready     input      800    170.9     257.5     173.5     266.4     320     680
+est_*         output     700    129.0     172.2     145.7     155.4     230     770
+cfg_*         input      800    135.8     197.1     115.4     225.6     280     720
+cfg_*         output     700    320.6     259.1     456.6     356.2     510     490
+rst_n         input      800    130.6     212.3     107.9     214.7     270     730
+scan_in       input      800    858.2     719.9     865.7     699.7     850     150
+scan_out      output     700    719.4     506.7     711.8     476.2     770     230
+scan_enable   input      400    --        --        --        --        400     600
+============  =========  =====  ========  ========  ========  ========  ======  ======
+
+The minimum delays in ps, the least of SS and FF (for the scan ports, of func and shift):
+
+============  =========  =====  ========  ========  ========  ========  ======
+Port group    Direction  Old    u_group0  u_group1  u_group2  u_group3  New
+============  =========  =====  ========  ========  ========  ========  ======
+in_*          input      0      0.5       55.6      9.9       65.2      -20
+pix_ready     input      0      57.3      113.7     58.9      96.4      30
+pix_*         output     0      -24.3     10.9      -28.9     2.1       -50
+est_ready     input      0      34.1      74.0      38.8      76.1      10
+est_*         output     0      -12.4     -42.5     -11.9     -96.0     -120
+cfg_*         input      0      -6.2      22.3      -1.6      35.8      -30
+cfg_*         output     0      66.5      60.2      114.1     99.6      40
+rst_n         input      0      17.0      45.7      8.0       64.4      -20
+scan_in       input      0      69.2      14.6      66.0      11.8      -10
+scan_out      output     0      145.1     55.4      133.3     48.0      20
+scan_enable   input      0      --        --        --        --        0
+============  =========  =====  ========  ========  ========  ========  ======
+
+The positive minimums of ``pix_ready``, ``est_ready``, ``cfg_rdata``, ``cfg_done`` and ``scan_out`` are promises of the
+top, which flat timing must show held in every copy. In the shift and capture modes the inside delays are the same,
+and the outside delay is the 5 ns period less them. The generated table of the measurement is kept with the flat
+timing records of run ft-02.
+
 Budgets
 -------
 
 - Timing: SS, 0.63 V, 100 C with 5% OCV, 30 ps setup and 8 ps hold uncertainty; hold also at FF. The top's port
   delays are 550 ps at the detector inputs and ``mosaic_ready``, 450 ps at the mosaic outputs and 4 ns at the
-  register port. The first partition budget gives 200 ps inside the partition for each input and 300 ps for each
-  output.
+  register port. The first partition budget gave 200 ps inside the partition for each input and 300 ps for each
+  output; the budget now in force is derived under Partition port budget.
 - Crossings and asynchronous inputs are bounded by ``set_max_delay`` of at most 1.0 ns.
 - Static IR drop: 3% per rail, shared as 0.75% inside the partition (from its M6 pins) and 2.25% at the top, with
   3 mW per 256 x 64 macro and 8 mW per 256 x 256 macro.

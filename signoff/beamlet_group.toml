@@ -22,34 +22,163 @@ name = "capture"
 sdc = ["constraints/beamlet_group_capture.sdc"]
 
 # PORT BUDGETS
-# Every input has 200 ps inside the partition and every output 300 ps, counted from the mean clock arrival, in every
-# mode. The scan enable reaches every scan flop and clock gate, and has 60% of the period inside.
+# The rebudgeted split of each port group (specification, Floorplan, Partition port budget), counted from the mean
+# clock arrival in every mode. The scan enable reaches every scan flop and clock gate, and has 60% of the period
+# inside. The last entry of each mode is the loosest of the groups above it.
 [[timing.port]]
 name = "scan_enable"
-input_ns = [0.0, 0.4]
+input_ns = [0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.02, 0.27]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "in_*"
+input_ns = [-0.02, 0.53]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "pix_ready"
+input_ns = [0.03, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "pix_*"
+output_ns = [-0.05, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "est_ready"
+input_ns = [0.01, 0.32]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "est_*"
+output_ns = [-0.12, 0.23]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [-0.03, 0.28]
+output_ns = [0.04, 0.51]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.01, 0.85]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.02, 0.77]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 modes = ["func"]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.7]
+input_ns = [0.04, 0.27]
+output_ns = [0.04, 0.23]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 modes = ["func"]
 
 [[timing.port]]
 name = "scan_enable"
-input_ns = [0.0, 2.0]
+input_ns = [0, 2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.02, 4.27]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = "in_*"
+input_ns = [-0.02, 4.53]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = "pix_ready"
+input_ns = [0.03, 4.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = "pix_*"
+output_ns = [-0.05, 4.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = "est_ready"
+input_ns = [0.01, 4.32]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = "est_*"
+output_ns = [-0.12, 4.23]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [-0.03, 4.28]
+output_ns = [0.04, 4.51]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.01, 4.85]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+modes = ["shift", "capture"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.02, 4.77]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 modes = ["shift", "capture"]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 4.8]
-output_ns = [0.0, 4.7]
+input_ns = [0.04, 4.27]
+output_ns = [0.04, 4.23]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 modes = ["shift", "capture"]
