@@ -16,3 +16,8 @@ source constraints/beamlet_group_interface.sdc
 # repair.
 set_max_delay 5000 -from [get_ports scan_enable]
 set_false_path -hold -from [get_ports scan_enable]
+
+# SCAN INPUTS
+# The scan inputs are read only in shift mode, at the 5 ns test period, so their setup is bounded by that period.
+# Their hold is kept, so that the flow delays them enough for shift.
+set_max_delay 5000 -from [get_ports {scan_in[*]}]

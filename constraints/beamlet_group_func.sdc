@@ -8,3 +8,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_enable]
 
 source constraints/beamlet_group_interface.sdc
+
+# SCAN INPUTS
+# With scan_enable held low every scan flop takes D, so no scan input can change a register in this mode. The
+# proof runs on the final netlist (make scan-func-proof-beamlet_group). The scan inputs are timed in shift mode.
+set_false_path -from [get_ports {scan_in[*]}]
