@@ -19,6 +19,19 @@ report_wns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# WHAT IS LEFT
+# A database with nothing to repair is written back unchanged, so that the stage costs no routing.
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 984 [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations." \
+    $setup_worst $hold_worst $electrical]
+if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
+    utl::info FLW 985 "ECO: nothing to repair, the routed database is kept."
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    exit
+}
+
 # Cells before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -27,9 +40,15 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$electrical > 0} {
+    repair_design -slew_margin 5 -cap_margin 5
+}
+if {$setup_worst < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+if {$hold_worst < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 # Only new and resized cells move: the others are locked while the new ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
