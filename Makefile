@@ -34,17 +34,19 @@ fourstate-selftest:
 
 # SIGN-OFF CHECKS ON SOURCES
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
+BENCH_CORES ?= $(shell nproc)
+EARLY_CORES ?= $(shell nproc)
 
 bench-%:
-	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/$*.bench
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out build/signoff/$*.bench -j $(BENCH_CORES)
 
 bench: bench-beamlet_group bench-drift_compensator
 
 early-beamlet_group:
-	signoff run signoff/beamlet_group.toml --early $(BEAMLET_GROUP_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/beamlet_group.toml --early $(BEAMLET_GROUP_RESULTS)/3_3_place_gp.odb -j $(EARLY_CORES)
 
 early-drift_compensator:
-	signoff run signoff/drift_compensator.toml --early $(DRIFT_COMPENSATOR_RESULTS)/1_2_yosys.v
+	signoff run signoff/drift_compensator.toml --early $(DRIFT_COMPENSATOR_RESULTS)/1_2_yosys.v -j $(EARLY_CORES)
 
 early: early-beamlet_group early-drift_compensator
 
@@ -58,12 +60,71 @@ CI_STEPS = model-test fourstate fourstate-selftest bench-lags13 bench-beamlet_gr
 beamlet_group-ci-views:
 	$(MAKE) --no-print-directory beamlet_group-views BEAMLET_GROUP_VIEWS_ODB=$(BEAMLET_GROUP_RESULTS)/3_3_place_gp.odb
 
+# CORE SHARES
+# The steps run in four lanes side by side, and CI_CORES is shared out so that the lanes never use more together:
+# a third to the partition's floorplan and global placement, a half to the top's bench, whose mutants take longest,
+# and the rest to the partition's bench and its early sign-off run. The top's early run takes the flow's share once
+# the checks are done, and every other step one thread.
+CI_CORES ?= $(shell nproc)
+ci_share = $(shell echo $$(( $(1) > 1 ? $(1) : 1 )))
+CI_FLOW_THREADS := $(call ci_share,$(CI_CORES) / 3)
+CI_TOP_BENCH_CORES := $(call ci_share,$(CI_CORES) / 2)
+CI_BENCH_CORES := $(call ci_share,$(CI_CORES) - $(CI_CORES) / 3 - $(CI_CORES) / 2)
+
+CI_SETTINGS = BEAMLET_GROUP_THREADS=1 DRIFT_COMPENSATOR_THREADS=1 BENCH_CORES=1 EARLY_CORES=1
+CI_SETTINGS.beamlet_group-floorplan = BEAMLET_GROUP_THREADS=$(CI_FLOW_THREADS)
+CI_SETTINGS.beamlet_group-global-place = BEAMLET_GROUP_THREADS=$(CI_FLOW_THREADS)
+CI_SETTINGS.bench-drift_compensator = BENCH_CORES=$(CI_TOP_BENCH_CORES)
+CI_SETTINGS.bench-beamlet_group = BENCH_CORES=$(CI_BENCH_CORES)
+CI_SETTINGS.early-beamlet_group = EARLY_CORES=$(CI_BENCH_CORES)
+CI_SETTINGS.early-drift_compensator = EARLY_CORES=$(CI_FLOW_THREADS)
+
+# LANES
+# Flow: synthesis, floorplan, global placement, then the views, the top's synthesis and its early run.
+# Checks: the placed partition's SDC and floorplan checks, after global placement.
+# Short: model tests, four-state runs (one build folder, so one after the other), the partition's bench, and the
+# partition's early run once its database is placed.
+# Top bench: the 13-lag bench first, whose build takes four threads while synthesis runs on one.
+CI_RESULTS = build/ci
+
+$(CI_RESULTS)/beamlet_group-floorplan: $(CI_RESULTS)/beamlet_group-synth
+$(CI_RESULTS)/beamlet_group-global-place: $(CI_RESULTS)/beamlet_group-floorplan
+$(CI_RESULTS)/beamlet_group-ci-views: $(CI_RESULTS)/beamlet_group-global-place
+$(CI_RESULTS)/drift_compensator-synth: $(CI_RESULTS)/beamlet_group-ci-views
+$(CI_RESULTS)/early-drift_compensator: $(CI_RESULTS)/drift_compensator-synth $(CI_RESULTS)/beamlet_group-check-floorplan
+
+$(CI_RESULTS)/beamlet_group-check: $(CI_RESULTS)/beamlet_group-global-place
+$(CI_RESULTS)/beamlet_group-check-floorplan: $(CI_RESULTS)/beamlet_group-check
+
+$(CI_RESULTS)/fourstate: $(CI_RESULTS)/model-test
+$(CI_RESULTS)/fourstate-selftest: $(CI_RESULTS)/fourstate
+$(CI_RESULTS)/bench-beamlet_group: $(CI_RESULTS)/fourstate-selftest
+$(CI_RESULTS)/early-beamlet_group: $(CI_RESULTS)/bench-beamlet_group $(CI_RESULTS)/beamlet_group-global-place
+
+$(CI_RESULTS)/bench-drift_compensator: $(CI_RESULTS)/bench-lags13
+
+# STEPS
+# A step runs even when one that it waits for failed, and its output is printed whole when it ends. Inside a step
+# make runs serially, because the flow's stage targets name several stages in one call.
+$(CI_RESULTS)/%:
+	@echo "=== $*"; \
+	start=$$(date +%s); \
+	if MAKEFLAGS="$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))" \
+	    $(MAKE) --no-print-directory $* $(CI_SETTINGS) $(CI_SETTINGS.$*); then result=passed; else result=failed; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "ci: step $* $$result in $$seconds s"; \
+	echo "$$result $$seconds" > $@
+
 ci:
+	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
+	@echo "ci: $(CI_CORES) cores: flow $(CI_FLOW_THREADS), top bench $(CI_TOP_BENCH_CORES), others $(CI_BENCH_CORES)"
+	@$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(addprefix $(CI_RESULTS)/,$(CI_STEPS))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	    result=missing; seconds=0; \
+	    [ -f $(CI_RESULTS)/$$step ] && read result seconds < $(CI_RESULTS)/$$step; \
+	    printf "ci: %-32s %-7s %5d s\n" $$step $$result $$seconds; \
+	    if [ $$result = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
