@@ -78,7 +78,7 @@ signoff-%:
 
 # The whole design from a clean checkout: the partition to GDS, its views, the top on them to GDS, then the sign-off
 # command and the project's own checks on both levels.
-.PHONY: signoff signoff-checks layout layout-beamlet_group layout-drift_compensator handoff
+.PHONY: signoff signoff-checks layout layout-beamlet_group layout-drift_compensator handoff handoff-selftest
 layout: layout-beamlet_group layout-drift_compensator
 
 layout-beamlet_group:
@@ -104,20 +104,39 @@ signoff-checks:
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of both levels, and the partition's abstract and Liberty views, copied
-# from the flow's results into build/handoff.
+# The views of both levels from the final databases of one make signoff run, with manifest.json and SHA256SUMS, in
+# build/handoff. The script stops on a view that is missing, older than its database or written from another one,
+# and then copies nothing. It reads the GDS with KLayout, so it runs in $(PYTHON_EXE).
 HANDOFF = build/handoff
 
 handoff:
-	mkdir -p $(HANDOFF)/beamlet_group $(HANDOFF)/drift_compensator
-	for level in beamlet_group drift_compensator; do \
-	    results=build/$$level/results/asap7/$$level/base; \
-	    cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-	    cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	    cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	    cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF)
+
+# A view left out and a view older than its database, each of which must stop the hand-off. Each case reads a copy
+# of the build folder made of links, with that one file replaced.
+HANDOFF_SELFTEST = build/handoff_selftest
+HANDOFF_INPUTS = beamlet_group/results beamlet_group/views beamlet_group/logs drift_compensator/results flat_timing
+
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST)
+	for case in missing stale; do \
+	    for input in $(HANDOFF_INPUTS); do \
+	        mkdir -p $(HANDOFF_SELFTEST)/$$case/$$(dirname $$input) && \
+	        cp -rs $(abspath build)/$$input $(HANDOFF_SELFTEST)/$$case/$$input || exit 1; \
+	    done; \
 	done
-	cp $(BEAMLET_GROUP_VIEWS)/beamlet_group.lef $(BEAMLET_GROUP_VIEWS)/beamlet_group_*.lib $(HANDOFF)/beamlet_group/
+	rm $(HANDOFF_SELFTEST)/missing/beamlet_group/views/beamlet_group_fast.lib
+	! $(PYTHON_EXE) scripts/handoff_manifest.py --build $(HANDOFF_SELFTEST)/missing \
+	    --out $(HANDOFF_SELFTEST)/missing/handoff > $(HANDOFF_SELFTEST)/missing.log
+	grep -q "missing .*/views/beamlet_group_fast.lib" $(HANDOFF_SELFTEST)/missing.log
+	rm $(HANDOFF_SELFTEST)/stale/beamlet_group/views/beamlet_group.lef
+	cp build/beamlet_group/views/beamlet_group.lef $(HANDOFF_SELFTEST)/stale/beamlet_group/views/
+	touch -d 2000-01-01 $(HANDOFF_SELFTEST)/stale/beamlet_group/views/beamlet_group.lef
+	! $(PYTHON_EXE) scripts/handoff_manifest.py --build $(HANDOFF_SELFTEST)/stale \
+	    --out $(HANDOFF_SELFTEST)/stale/handoff > $(HANDOFF_SELFTEST)/stale.log
+	grep -q "views/beamlet_group.lef is older than .*6_final.odb" $(HANDOFF_SELFTEST)/stale.log
+	test ! -e $(HANDOFF_SELFTEST)/missing/handoff -a ! -e $(HANDOFF_SELFTEST)/stale/handoff
+	cat $(HANDOFF_SELFTEST)/missing.log $(HANDOFF_SELFTEST)/stale.log
 
 # FLAT TIMING
 # The top and the four partition copies from their final netlists and parasitics, in one sta session a corner and
