@@ -94,15 +94,51 @@ Open (each with its row in `signoff/pending`):
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `runs/` | run table and run records with pictures |
 
-## Tools
-
-The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
-`$FLOW_HOME` with OpenROAD, OpenSTA and Yosys, Verilator, Icarus Verilog, KLayout's Python module in `$PYTHON_EXE`,
-and Python 3 with pytest.
-
 ## Use
 
-    make ci                          what CI runs (the test command)
+### Tools
+
+Every tool below is installed on the project's build machine. CI checks that `signoff`, `openroad`, `yosys`,
+`verilator` and `iverilog` are on `PATH`, and installs only pytest.
+
+| tool | used by |
+|---|---|
+| `signoff`, the sign-off command (with `/opt/signoff/sdc.tcl`, which every SDC sources) | `make bench`, `make signoff`, CI |
+| OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`) with its ASAP7 platform; `openroad`, `yosys` and `sta` (OpenSTA) on `PATH` | the flow, flat timing |
+| Verilator, Icarus Verilog (`iverilog`) | benches, four-state and scan shift simulations |
+| KLayout's Python module in `$PYTHON_EXE` (default `/opt/eda/bin/python`) | pictures, `make handoff` |
+| Python 3 with pytest (`python3 -m pip install pytest`), `tclsh`, GNU make, git | model tests, the top's outline, everything |
+
+### From a clean clone
+
+    git clone REPOSITORY drift_compensator
+    cd drift_compensator
+    make ci
+    make signoff
+    make handoff
+
+Every result goes to `build/`, which is not part of the repository. A clone without a `build` link gets a plain
+folder. A whole `make signoff` wrote 9.6 GB there (runs bg-05 and dc-04), so `build` may be a link to a larger disk
+(`ln -s /some/disk/drift_build build`), made before the first target.
+
+- `make ci` is what CI runs: the model tests, the four-state simulation, the benches with coverage and mutants at
+  both levels, and the partition's flow through global placement with its checks. It takes about 20 minutes and
+  ends with `ci: N passed, 0 failed`.
+- `make signoff` builds both levels from the checkout to GDS and runs the sign-off command and the project's own
+  checks on them: `layout-beamlet_group`, then `layout-drift_compensator`, then `signoff-checks`, which ends with
+  `make handoff`. It takes about four hours at 12 threads, and the partition's detailed routing took 25.7 GB of
+  memory (runs bg-05 and dc-04). The thread counts are make variables, 8, 4 and 6 by default
+  (`BEAMLET_GROUP_THREADS=12 DRIFT_COMPENSATOR_THREADS=12 SIGNOFF_CORES=12`). Start it so that it outlives the
+  shell (`nohup make signoff > signoff.log 2>&1 &`).
+- `make handoff` copies the hand-off views of that run into `build/handoff` with `manifest.json` and `SHA256SUMS`,
+  in a few seconds. It fails, and copies nothing, when a view is missing, older than the database that it is written
+  from, or written from another database, so run it on the `build` folder of one `make signoff` run. It compares file
+  dates, so a build folder that is moved or copied must keep them (`cp -a`, `rsync -a`). The views and the manifest
+  are described in the Drift compensator integration notes (`doc/`).
+
+### Targets
+
+    make ci                          what CI runs
     make model-test cases            model tests; regenerate tests/cases
     make bench                       signoff lock, design, bench, coverage and mutant checks of both levels
     make bench-lags13 fourstate      own simulations
@@ -113,8 +149,20 @@ and Python 3 with pytest.
     make signoff-beamlet_group       the sign-off command on one level (also signoff-drift_compensator)
     make flat-timing                 both levels flat, at SS and FF, in every mode
     make scan-flush-beamlet_group    scan shift simulation (also -drift_compensator, scan-flush-selftest)
-    make handoff                     GDS, netlist, SPEF, SDC and the partition's LEF and Liberty in build/handoff
+    make handoff                     hand-off views and manifest in build/handoff (also handoff-selftest)
     make signoff                     all of the above from a clean checkout: layout-beamlet_group,
                                      layout-drift_compensator, then signoff-checks
 
-`build/` holds every result and is not part of the repository.
+## Release
+
+A release is a commit of this repository and the `build/handoff` folder that one `make signoff` run from a clean
+checkout of it wrote: GDS, netlist and SPEF of both levels, the partition's LEF and Liberty views at the slow,
+typical and fast corners, the SDCs of both levels, and the flat timing tables at SS and FF. Its figures are those of
+that run, recorded in `runs/` and in the table of targets above, and its status is that of `signoff/pending`.
+
+| release | figures from runs | commit | `manifest.json` sha256 |
+|---|---|---|---|
+| 1.0 | (filled in at release) | (filled in at release) | (filled in at release) |
+
+The manifest records the commit at hand-off and whether the tree was clean. A release needs a clean tree and an
+empty `commits_after_synthesis` list at both levels.
