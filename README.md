@@ -132,9 +132,12 @@ folder. A whole `make signoff` wrote 9.6 GB there (runs bg-05 and dc-04), so `bu
   shell (`nohup make signoff > signoff.log 2>&1 &`).
 - `make handoff` copies the hand-off views of that run into `build/handoff` with `manifest.json` and `SHA256SUMS`,
   in a few seconds. It fails, and copies nothing, when a view is missing, older than the database that it is written
-  from, or written from another database, so run it on the `build` folder of one `make signoff` run. It compares file
-  dates, so a build folder that is moved or copied must keep them (`cp -a`, `rsync -a`). The views and the manifest
-  are described in the Drift compensator integration notes (`doc/`).
+  from, or written from another database, so run it on the `build` folder of one `make signoff` run. It reads, for
+  each level, `build/LEVEL/results/asap7/LEVEL/base/` (`6_final.odb`, `.gds`, `.v`, `.spef` and
+  `clock_period.txt`), and `build/beamlet_group/views/`, the views' logs `views_*.log` in
+  `build/beamlet_group/logs/asap7/beamlet_group/base/`, and `build/flat_timing/*.tsv`. It compares file dates, so
+  a build folder that is moved or copied must keep them (`cp -a`, `rsync -a`). The views and the manifest are
+  described in the Drift compensator integration notes (`doc/`).
 
 ### Targets
 
