@@ -268,8 +268,9 @@ Field                        Meaning
 
 ``make handoff`` fails, and copies nothing, when a view is missing or older than its database, when a partition
 view's log names another database than ``6_final.odb``, when a partition view is newer than the top's synthesis
-(the top was then built on other views), when a flat timing table is a trial or names other netlists, and when the
-GDS of either level lacks the partition's layout or has an empty cell that is not a memory. The commit is that of
+(the top was then built on other views), when a level's synthesis started again after its final database, when a
+flat timing table is a trial or names other netlists, and when the GDS of either level lacks the partition's layout
+or has an empty cell that is not a memory. The commit is that of
 the checkout at hand-off. ``make signoff`` writes the hand-off as its last step, so there it is the run's commit,
 and ``commits_after_synthesis`` shows where the databases are older than the sources. Sign-off lists the sha256 of
 its input files in its ``report.json``, so each GDS and view can be matched to the sign-off run that judged it. The

@@ -263,11 +263,15 @@ def provenance(build, problems):
             if not os.path.isfile(started):
                 problems.append(f'missing {relative(started)}, written when the synthesis of {level} starts')
                 continue
+            database = os.path.join(level_results, '6_final.odb')
+            if os.path.isfile(database) and os.stat(started).st_mtime_ns > os.stat(database).st_mtime_ns:
+                problems.append(f'the synthesis of {level} started again after its final database was written '
+                                f'({stamp(started)} against {stamp(database)})')
             later = git('log', f'--since={stamp(started)}', '--format=%h %cI %s', '--', *INPUTS[level])
             levels[level] = {
                 'results': relative(level_results),
                 'synthesis_started': stamp(started),
-                'final_database': relative(os.path.join(level_results, '6_final.odb')),
+                'final_database': relative(database),
                 'commits_after_synthesis': later.splitlines(),
             }
     except (OSError, RuntimeError) as error:
