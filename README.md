@@ -113,13 +113,14 @@ Every tool below is installed on the project's build machine. CI checks that `si
 
     git clone REPOSITORY drift_compensator
     cd drift_compensator
+    mkdir build
     make ci
     make signoff
     make handoff
 
-Every result goes to `build/`, which is not part of the repository. A clone without a `build` link gets a plain
-folder. A whole `make signoff` wrote 9.6 GB there (runs bg-05 and dc-04), so `build` may be a link to a larger disk
-(`ln -s /some/disk/drift_build build`), made before the first target.
+Every result goes to `build/`, which is not part of the repository. A fresh clone has none, so make it before the
+first target, as CI does (`mkdir build`). A whole `make signoff` wrote 9.6 GB there (runs bg-05 and dc-04), so
+`build` may instead be a link to a larger disk (`ln -s /some/disk/drift_build build`).
 
 - `make ci` is what CI runs: the model tests, the four-state simulation, the benches with coverage and mutants at
   both levels, and the partition's flow through global placement with its checks. It takes about 20 minutes and
