@@ -46,6 +46,34 @@ proc place_beside {inst bterm} {
     $inst setPlacementStatus PLACED
 }
 
+proc clock_source {inst} {
+    # Port that clocks a flop, through clock gates, buffers and inverters, with a ! for an inverted clock
+    set net [[$inst findITerm CLK] getNet]
+    set inverted ""
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return $inverted[$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$source findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$source findITerm A] getNet]
+        } elseif {[string match INV* $master]} {
+            set inverted [expr {$inverted eq "" ? "!" : ""}]
+            set net [[$source findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    utl::error FLW 935 "The clock of [$inst getName] comes from no clock port."
+}
+
 # Flops and their order units
 # A synchronizer's first stage (SCAN_SYNC_FIRST, instance patterns) is followed in its chain by the flop that it
 # feeds, so that it still drives nothing else. The flops have only an inverted output, so the first stage reaches the
@@ -84,6 +112,9 @@ foreach inst [$block getInsts] {
     if {$next eq ""} {
         utl::error FLW 931 "Synchronizer first stage [$inst getName] feeds no scan flop."
     }
+    if {[clock_source $next] ne [clock_source $inst]} {
+        utl::error FLW 936 "Synchronizer stages [$inst getName] and [$next getName] are on different clocks."
+    }
     lappend units [list $inst $next]
     lappend followers $next
 }
@@ -92,41 +123,90 @@ set units [lmap unit $units {
     set unit
 }]
 
-# Bands and chain order
-# The scan ports sit on the edge SCAN_PORT_SIDE. The flops are cut into bands of equal count that run away from that
-# edge, one for each chain, numbered from the south or west. A chain runs away from the edge through the first half
-# of its band and back through the second half, so that both of its ends lie near the ports.
-set side [expr {[info exists ::env(SCAN_PORT_SIDE)] ? $::env(SCAN_PORT_SIDE) : "east"}]
-set die [$block getDieArea]
-set flop_count 0
-set placed_units {}
+# Chains per clock
+# Each chain holds the flops of one clock, and no lockup latch is needed. The top's reg_clk and clk come from two
+# pins through two trees whose mean arrivals are matched at the slow corner only, to tens of ps, so a shift path from
+# one to the other would rest its hold on that skew and on the tester's skew between the pins. The top's few reg_clk
+# flops then make one short chain, which costs no shift cycles because the partitions' chains are longer. Each chain
+# beyond the first of every clock goes to the clock whose chains are then the longest.
+set clock_units {}
+set clock_flops {}
 foreach unit $units {
-    incr flop_count [llength $unit]
-    set box [[lindex $unit 0] getBBox]
-    switch $side {
-        east  { set across [$box yMin]; set depth [expr {[$die xMax] - [$box xMax]}] }
-        west  { set across [$box yMin]; set depth [expr {[$box xMin] - [$die xMin]}] }
-        north { set across [$box xMin]; set depth [expr {[$die yMax] - [$box yMax]}] }
-        south { set across [$box xMin]; set depth [expr {[$box yMin] - [$die yMin]}] }
-        default { utl::error FLW 934 "SCAN_PORT_SIDE $side is not east, west, north or south." }
+    set clock [clock_source [lindex $unit 0]]
+    dict lappend clock_units $clock $unit
+    dict incr clock_flops $clock [llength $unit]
+}
+set clocks [lsort [dict keys $clock_units]]
+if {[llength $clocks] > $chain_count} {
+    utl::error FLW 937 "[llength $clocks] clocks ($clocks) need more than $chain_count scan chains."
+}
+set clock_chains {}
+foreach clock $clocks {
+    dict set clock_chains $clock 1
+}
+for {set spare [expr {$chain_count - [llength $clocks]}]} {$spare > 0} {incr spare -1} {
+    set longest [lindex $clocks 0]
+    foreach clock $clocks {
+        if {[dict get $clock_flops $clock] * [dict get $clock_chains $longest] >
+                [dict get $clock_flops $longest] * [dict get $clock_chains $clock]} {
+            set longest $clock
+        }
     }
-    lappend placed_units [list $across $depth $unit]
+    dict incr clock_chains $longest
 }
 
-set chains {}
-set band {}
-set band_flops 0
-set chain_index 0
-foreach entry [lsort -integer -index 0 $placed_units] {
-    lappend band $entry
-    incr band_flops [llength [lindex $entry 2]]
-    if {$band_flops >= ($chain_index + 1) * $flop_count / $chain_count && $chain_index < $chain_count - 1} {
-        lappend chains $band
-        set band {}
-        incr chain_index
+# Bands and chain order
+# The scan ports sit on the edge SCAN_PORT_SIDE. The flops of each clock are cut into bands of equal count that run
+# away from that edge, one for each of the clock's chains. The bands of all clocks are numbered by their mean
+# position along the edge, from the south or west. A chain runs away from the edge through the first half of its
+# band and back through the second half, so that both of its ends lie near the ports.
+set side [expr {[info exists ::env(SCAN_PORT_SIDE)] ? $::env(SCAN_PORT_SIDE) : "east"}]
+set die [$block getDieArea]
+set bands {}
+foreach clock $clocks {
+    set placed_units {}
+    foreach unit [dict get $clock_units $clock] {
+        set box [[lindex $unit 0] getBBox]
+        switch $side {
+            east  { set across [$box yMin]; set depth [expr {[$die xMax] - [$box xMax]}] }
+            west  { set across [$box yMin]; set depth [expr {[$box xMin] - [$die xMin]}] }
+            north { set across [$box xMin]; set depth [expr {[$die yMax] - [$box yMax]}] }
+            south { set across [$box xMin]; set depth [expr {[$box yMin] - [$die yMin]}] }
+            default { utl::error FLW 934 "SCAN_PORT_SIDE $side is not east, west, north or south." }
+        }
+        lappend placed_units [list $across $depth $unit]
     }
+
+    set flop_count [dict get $clock_flops $clock]
+    set band_count [dict get $clock_chains $clock]
+    set band {}
+    set band_flops 0
+    set band_index 0
+    foreach entry [lsort -integer -index 0 $placed_units] {
+        lappend band $entry
+        incr band_flops [llength [lindex $entry 2]]
+        if {$band_flops >= ($band_index + 1) * $flop_count / $band_count && $band_index < $band_count - 1} {
+            lappend bands [list $clock $band]
+            set band {}
+            incr band_index
+        }
+    }
+    lappend bands [list $clock $band]
 }
-lappend chains $band
+set ordered_bands {}
+foreach entry $bands {
+    set sum 0.0
+    foreach placed [lindex $entry 1] {
+        set sum [expr {$sum + [lindex $placed 0]}]
+    }
+    lappend ordered_bands [list [expr {$sum / max(1, [llength [lindex $entry 1]])}] {*}$entry]
+}
+set chains {}
+set chain_clocks {}
+foreach entry [lsort -real -index 0 $ordered_bands] {
+    lappend chains [lindex $entry 2]
+    lappend chain_clocks [lindex $entry 1]
+}
 
 # Connections
 set index 0
@@ -184,6 +264,6 @@ foreach band $chains {
         place_beside $buffer $out_bterm
     }
 
-    utl::info FLW 932 "Scan chain $index: $length flops."
+    utl::info FLW 932 "Scan chain $index: $length flops on [lindex $chain_clocks $index]."
     incr index
 }
