@@ -136,9 +136,34 @@ def drivers(module, definitions):
 # STRUCTURAL TRACE
 # A chain is followed from its scan_out port back through buffers, inverters and scan flops (QN to SI) to the port
 # that feeds it. A partition instance in the top's netlist is crossed through the partition's own traced chain.
+def clock_source(module, driver, pins, net):
+    inverted = ''
+    start = net
+    while True:
+        source = driver.get(net)
+        if source is None:
+            raise Failure(f'{module.name}: clock net {start} comes from no port')
+        if source[0] == 'port':
+            return inverted + net
+        if source[0] == 'assign':
+            net = source[1]
+            continue
+        inst, pin = source
+        cell = module.instances[inst][0]
+        if cell.startswith('ICG') and pin == 'GCLK':
+            net = pins[inst].get('CLK')
+        elif re.match(r'(BUF|HB)', cell) and pin == 'Y':
+            net = pins[inst].get('A')
+        elif cell.startswith('INV') and pin == 'Y':
+            inverted = '' if inverted else '!'
+            net = pins[inst].get('A')
+        else:
+            raise Failure(f'{module.name}: clock net {start} is driven by {cell} {inst} pin {pin}')
+
+
 def trace(module, driver, pins, port_out, partitions):
     net = port_out
-    flops, segments, seen = [], [], set()
+    flops, segments, clocks, seen = [], [], [], set()
     length = parity = 0
     while True:
         if net is None:
@@ -152,7 +177,8 @@ def trace(module, driver, pins, port_out, partitions):
         if source is None:
             raise Failure(f'{port_out}: net {net} has no driver, {length} flops from the port')
         if source[0] == 'port':
-            return {'start': net, 'length': length, 'parity': parity, 'flops': flops, 'segments': segments}
+            return {'start': net, 'length': length, 'parity': parity, 'flops': flops, 'segments': segments,
+                    'clocks': clocks}
         if source[0] == 'assign':
             net = source[1]
             continue
@@ -162,6 +188,7 @@ def trace(module, driver, pins, port_out, partitions):
             length += 1
             parity ^= 1
             flops.append(inst)
+            clocks.append((inst, clock_source(module, driver, pins, pins[inst].get('CLK'))))
             net = pins[inst].get('SI')
         elif re.match(r'(BUF|HB)', cell) and pin == 'Y':
             net = pins[inst].get('A')
@@ -174,6 +201,11 @@ def trace(module, driver, pins, port_out, partitions):
             length += chain['length']
             parity ^= chain['parity']
             flops.extend(f'{inst}/{flop}' for flop in chain['flops'])
+            for flop, port in chain['clocks']:
+                clock = clock_source(module, driver, pins, pins[inst].get(port.lstrip('!')))
+                if port.startswith('!'):
+                    clock = clock[1:] if clock.startswith('!') else '!' + clock
+                clocks.append((f'{inst}/{flop}', clock))
             segments.append((inst, index))
             net = pins[inst].get(f'scan_in[{index}]')
         else:
@@ -194,6 +226,14 @@ def trace_level(module, definitions, partitions, sync_patterns):
             continue
         if chain['start'] != f'scan_in[{index}]':
             errors.append(f'{port_out}: the chain starts at {chain["start"]}, not at scan_in[{index}]')
+        # One clock per chain
+        # Chains carry no lockup latches, so a shift path from a flop on one clock to a flop on another would hold
+        # only as far as the two clock trees agree.
+        for (capture, capture_clock), (launch, launch_clock) in zip(chain['clocks'], chain['clocks'][1:]):
+            if capture_clock != launch_clock:
+                errors.append(f'{port_out}: the chain crosses from {launch_clock} at {launch} to {capture_clock} '
+                              f'at {capture}')
+                break
         if chain['flops']:
             last = chain['flops'][0]
             if any(fnmatch.fnmatchcase(last, pattern) for pattern in sync_patterns):
@@ -391,12 +431,13 @@ def check(level, netlist, partition, work, simulator):
     results, cycles, runs = simulate(level, work, [partition, netlist] if partition else [netlist], chains,
                                      definitions, simulator)
     print(f'{cycles} shift cycles with scan_enable high, runs: {", ".join(runs)}')
-    print(f'{"chain":>5} {"length":>6} {"parity":>6} {"compared":>8} {"mismatches":>10} {"unknown":>7}  last flop')
+    print(f'{"chain":>5} {"clock":>8} {"length":>6} {"parity":>6} {"compared":>8} {"mismatches":>10} {"unknown":>7}'
+          f'  last flop')
     failed = False
     for index, chain in enumerate(chains):
         result = results[index]
-        print(f'{index:>5} {chain["length"]:>6} {chain["parity"]:>6} {result["compared"]:>8} '
-              f'{result["mismatches"]:>10} {result["unknown"]:>7}  {chain["flops"][0]}')
+        print(f'{index:>5} {chain["clocks"][0][1]:>8} {chain["length"]:>6} {chain["parity"]:>6} '
+              f'{result["compared"]:>8} {result["mismatches"]:>10} {result["unknown"]:>7}  {chain["flops"][0]}')
         if result['mismatches'] or result['unknown'] or result['compared'] <= chain['length'] * len(runs):
             failed = True
     if simulator == 'icarus':
@@ -411,7 +452,8 @@ def check(level, netlist, partition, work, simulator):
 
 
 # SELF-TEST
-# Copies of the partition netlist, each broken in one way, must each fail for that reason.
+# Copies of the partition netlist, and of the top's when one is given, each broken in one way, must each fail for that
+# reason.
 def instance_span(text, inst):
     name = re.escape(inst if re.fullmatch(r'[A-Za-z_][\w$]*', inst) else '\\' + inst)
     found = re.search(rf'^\s*\S+\s+{name}\s+\(', text, re.M)
@@ -438,45 +480,12 @@ def rename(text, inst, new_name):
     return text[:start] + statement + text[end:]
 
 
-def selftest(netlist, simulator):
-    work = os.path.join(BUILD, 'selftest')
-    os.makedirs(work, exist_ok=True)
-    netlist = write_netlist(netlist, work, 'beamlet_group')
-    text = open(netlist).read()
-    module = read_modules(netlist)['beamlet_group']
-    definitions = definitions_of_bench()
-    chains, errors, _ = trace_level(module, definitions, {}, sync_patterns())
-    if errors:
-        raise Failure(f'self-test: the unbroken netlist fails already: {errors[0]}')
-    driver, pins = drivers(module, definitions)
-    flops = [chain['flops'] for chain in chains]
-
-    gate = None
-    for flop in flops[5]:
-        source = driver.get(pins[flop]['CLK'])
-        if source and source[0] in module.instances and module.instances[source[0]][0].startswith('ICG'):
-            gate = source[0]
-            break
-    if gate is None:
-        raise Failure('self-test: no clock gate clocks a flop of chain 5')
-
-    first, second = flops[0][100], flops[1][100]
-    mutants = [
-        ('swap', 'not at scan_in', lambda t: reconnect(reconnect(t, first, 'SI', pin_text(t, second, 'SI')),
-                                                       second, 'SI', pin_text(t, first, 'SI'))),
-        ('tie', 'tied to a constant', lambda t: reconnect(t, flops[2][200], 'SI', "1'b0")),
-        ('synchronizer', 'synchronizer first stage', lambda t: rename(t, flops[3][0], 'u_selftest/u_sync/stage1')),
-        ('count', 'expected 8 chains',
-         lambda t: t.replace('input [7:0] scan_in;', 'input [6:0] scan_in;').replace(
-             'output [7:0] scan_out;', 'output [6:0] scan_out;')),
-        ('enable', 'mismatches', lambda t: reconnect(t, flops[4][300], 'SE', "1'b0")),
-        ('clock_gate', 'mismatches', lambda t: reconnect(reconnect(t, gate, 'SE', "1'b0"), gate, 'ENA', "1'b0")),
-    ]
+def run_mutants(level, text, mutants, work, partition, simulator):
     detected = 0
     for name, reason, mutate in mutants:
         case = os.path.join(work, name)
         os.makedirs(case, exist_ok=True)
-        broken = os.path.join(case, 'beamlet_group.v')
+        broken = os.path.join(case, f'{level}.v')
         changed = mutate(text)
         if changed == text:
             raise Failure(f'self-test: mutant {name} changed nothing')
@@ -484,7 +493,7 @@ def selftest(netlist, simulator):
         output = io.StringIO()
         with contextlib.redirect_stdout(output):
             try:
-                passed = check('beamlet_group', broken, None, case, simulator)
+                passed = check(level, broken, partition, case, simulator)
             except Failure as failure:
                 print(f'SCAN FLUSH FAIL {failure}')
                 passed = False
@@ -495,10 +504,91 @@ def selftest(netlist, simulator):
             print(f'selftest {name}: fails as it should: {failures[0][16:]}')
         else:
             print(f'selftest {name}: NOT DETECTED (expected "{reason}"), see {case}/check.log')
-    if detected != len(mutants):
-        print(f'SCAN FLUSH FAIL self-test: {len(mutants) - detected} of {len(mutants)} broken netlists passed')
+    return detected
+
+
+def partition_mutants(module, chains, definitions):
+    driver, pins = drivers(module, definitions)
+    flops = [chain['flops'] for chain in chains]
+
+    # A clock gate of chain 5, found through the clock tree's buffers
+    gate = None
+    for flop in flops[5]:
+        source = driver.get(pins[flop]['CLK'])
+        while source and source[0] in module.instances and re.match(r'(BUF|HB)', module.instances[source[0]][0]):
+            source = driver.get(pins[source[0]]['A'])
+        if source and source[0] in module.instances and module.instances[source[0]][0].startswith('ICG'):
+            gate = source[0]
+            break
+    if gate is None:
+        raise Failure('self-test: no clock gate clocks a flop of chain 5')
+
+    first, second = flops[0][100], flops[1][100]
+    return [
+        ('swap', 'not at scan_in', lambda t: reconnect(reconnect(t, first, 'SI', pin_text(t, second, 'SI')),
+                                                       second, 'SI', pin_text(t, first, 'SI'))),
+        ('tie', 'tied to a constant', lambda t: reconnect(t, flops[2][200], 'SI', "1'b0")),
+        ('synchronizer', 'synchronizer first stage', lambda t: rename(t, flops[3][0], 'u_selftest/u_sync/stage1')),
+        ('count', 'expected 8 chains',
+         lambda t: t.replace('input [7:0] scan_in;', 'input [6:0] scan_in;').replace(
+             'output [7:0] scan_out;', 'output [6:0] scan_out;')),
+        ('enable', 'mismatches', lambda t: reconnect(t, flops[4][300], 'SE', "1'b0")),
+        ('clock_gate', 'mismatches', lambda t: reconnect(reconnect(t, gate, 'SE', "1'b0"), gate, 'ENA', "1'b0")),
+    ]
+
+
+def splice(text, flop, successor, before):
+    # Moves flop out of its own chain, where successor follows it, to just ahead of the flop before.
+    removed = reconnect(text, successor, 'SI', pin_text(text, flop, 'SI'))
+    inserted = reconnect(removed, flop, 'SI', pin_text(text, before, 'SI'))
+    return reconnect(inserted, before, 'SI', pin_text(text, flop, 'QN'))
+
+
+def top_mutants(chains):
+    # The top's own chains each hold the flops of one clock. A clk flop spliced into the reg_clk chain stands for a
+    # crossing without a lockup latch, which simulation with both clocks in phase cannot see.
+    register = [chain['flops'] for chain in chains[:8] if {clock for _, clock in chain['clocks']} == {'reg_clk'}]
+    core = [chain['flops'] for chain in chains[:8] if {clock for _, clock in chain['clocks']} == {'clk'}]
+    if not register or not core:
+        raise Failure('self-test: the top has no chain of reg_clk flops alone and one of clk flops alone')
+    register, core = register[0], core[0]
+    middle = len(register) // 2
+    return [
+        ('top_crossing', 'crosses from', lambda t: splice(t, core[100], core[99], register[middle])),
+        ('top_cut', 'tied to a constant', lambda t: reconnect(t, register[middle], 'SI', "1'b0")),
+        ('top_enable', 'mismatches', lambda t: reconnect(t, register[middle], 'SE', "1'b0")),
+    ]
+
+
+def selftest(netlist, top, simulator):
+    work = os.path.join(BUILD, 'selftest')
+    os.makedirs(work, exist_ok=True)
+    netlist = write_netlist(netlist, work, 'beamlet_group')
+    definitions = definitions_of_bench()
+    module = read_modules(netlist)['beamlet_group']
+    chains, errors, _ = trace_level(module, definitions, {}, sync_patterns())
+    if errors:
+        raise Failure(f'self-test: the unbroken partition netlist fails already: {errors[0]}')
+    mutants = partition_mutants(module, chains, definitions)
+    detected = run_mutants('beamlet_group', open(netlist).read(), mutants, work, None, simulator)
+    count = len(mutants)
+
+    # Top cases, on the partition netlist as given
+    if top:
+        top = write_netlist(top, work, 'drift_compensator')
+        definitions['beamlet_group'] = module
+        top_module = read_modules(top)['drift_compensator']
+        top_chains, errors, _ = trace_level(top_module, definitions, {'beamlet_group': chains}, sync_patterns())
+        if errors:
+            raise Failure(f'self-test: the unbroken top netlist fails already: {errors[0]}')
+        mutants = top_mutants(top_chains)
+        detected += run_mutants('drift_compensator', open(top).read(), mutants, work, netlist, simulator)
+        count += len(mutants)
+
+    if detected != count:
+        print(f'SCAN FLUSH FAIL self-test: {count - detected} of {count} broken netlists passed')
         return False
-    print(f'SCAN FLUSH PASS self-test: all {len(mutants)} broken netlists fail')
+    print(f'SCAN FLUSH PASS self-test: all {count} broken netlists fail')
     return True
 
 
@@ -508,6 +598,7 @@ def main():
     parser.add_argument('level', choices=sorted(CHAIN_COUNT) + ['selftest'])
     parser.add_argument('netlist', help='gate netlist or OpenROAD database of the level (of the partition for selftest)')
     parser.add_argument('--partition', help='gate netlist or database of beamlet_group, for the top')
+    parser.add_argument('--top', help='gate netlist or database of drift_compensator, for top cases of the self-test')
     parser.add_argument('--simulator', choices=('verilator', 'icarus'), default='verilator')
     parser.add_argument('--work', help='build folder (default build/scan_flush/LEVEL)')
     args = parser.parse_args()
@@ -516,7 +607,7 @@ def main():
     netlist = os.path.abspath(args.netlist)
     try:
         if args.level == 'selftest':
-            passed = selftest(netlist, args.simulator)
+            passed = selftest(netlist, args.top and os.path.abspath(args.top), args.simulator)
         else:
             work = args.work or os.path.join(BUILD, args.level + ('_icarus' if args.simulator == 'icarus' else ''))
             passed = check(args.level, netlist, args.partition and os.path.abspath(args.partition),
