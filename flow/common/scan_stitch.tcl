@@ -157,9 +157,16 @@ for {set spare [expr {$chain_count - [llength $clocks]}]} {$spare > 0} {incr spa
 
 # Bands and chain order
 # The scan ports sit on the edge SCAN_PORT_SIDE. The flops of each clock are cut into bands of equal count that run
-# away from that edge, one for each of the clock's chains. The bands of all clocks are numbered by their mean
-# position along the edge, from the south or west. A chain runs away from the edge through the first half of its
-# band and back through the second half, so that both of its ends lie near the ports.
+# away from that edge, one for each of the clock's chains. The chains of the clocks in SCAN_CLOCK_ORDER come first,
+# in that order, and one clock's bands are numbered by their mean position along the edge, from the south or west.
+# A chain runs away from the edge through the first half of its band and back through the second half, so that both
+# of its ends lie near the ports.
+set clock_order [expr {[info exists ::env(SCAN_CLOCK_ORDER)] ? $::env(SCAN_CLOCK_ORDER) : {}}]
+foreach clock $clocks {
+    if {[llength $clock_order] && $clock ni $clock_order} {
+        utl::error FLW 938 "Clock $clock of the scan flops is not in SCAN_CLOCK_ORDER ($clock_order)."
+    }
+}
 set side [expr {[info exists ::env(SCAN_PORT_SIDE)] ? $::env(SCAN_PORT_SIDE) : "east"}]
 set die [$block getDieArea]
 set bands {}
@@ -199,13 +206,14 @@ foreach entry $bands {
     foreach placed [lindex $entry 1] {
         set sum [expr {$sum + [lindex $placed 0]}]
     }
-    lappend ordered_bands [list [expr {$sum / max(1, [llength [lindex $entry 1]])}] {*}$entry]
+    set rank [lsearch -exact $clock_order [lindex $entry 0]]
+    lappend ordered_bands [list $rank [expr {$sum / max(1, [llength [lindex $entry 1]])}] {*}$entry]
 }
 set chains {}
 set chain_clocks {}
-foreach entry [lsort -real -index 0 $ordered_bands] {
-    lappend chains [lindex $entry 2]
-    lappend chain_clocks [lindex $entry 1]
+foreach entry [lsort -integer -index 0 [lsort -real -index 1 $ordered_bands]] {
+    lappend chains [lindex $entry 3]
+    lappend chain_clocks [lindex $entry 2]
 }
 
 # Connections

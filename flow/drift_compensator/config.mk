@@ -55,6 +55,9 @@ export SCAN_OUT = scan_out
 export SCAN_PORT_SIDE = north
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_SYNC_FIRST = */u_sync/stage1* */u_*_sync/stage1*
+# Each chain holds one clock's flops. The register port's reg_clk flops make chain 0, whose ports the interface
+# constraints count from reg_clk.
+export SCAN_CLOCK_ORDER = reg_clk clk
 
 # CLOCK TREE
 # The register tree is built as in the partition (flow/common/cts_pre.tcl and cts_post.tcl). The partitions' clock
