@@ -244,4 +244,4 @@ scan-flush-drift_compensator:
 
 # Broken copies of the partition netlist, each of which the check must fail.
 scan-flush-selftest:
-	$(PYTHON) scripts/scan_flush.py selftest $(SCAN_FLUSH_BEAMLET_GROUP)
+	$(PYTHON) scripts/scan_flush.py selftest $(SCAN_FLUSH_BEAMLET_GROUP) --top $(SCAN_FLUSH_DRIFT_COMPENSATOR)

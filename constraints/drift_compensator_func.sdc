@@ -12,3 +12,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
 source constraints/drift_compensator_interface.sdc
+
+# SCAN INPUTS
+# With scan_enable and scan_mode held low every scan flop takes D, so no scan input can change a register in this
+# mode. The proof runs on the final netlist (make scan-func-proof-drift_compensator). The scan inputs are timed in
+# shift mode.
+set_false_path -from [get_ports {scan_in[*]}]

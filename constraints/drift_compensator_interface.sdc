@@ -64,11 +64,21 @@ set_output_delay {*}$register_outside -max $register_output $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # Test
+# Chain 0 holds the register port's reg_clk flops alone, so its ports count from reg_clk.
+set register_chain_input [get_ports {scan_in[0]}]
+set register_chain_output [get_ports {scan_out[0]}]
 set test_inputs [get_ports {scan_mode scan_in[*]}]
+set test_inputs [lsearch -all -inline -not -exact $test_inputs $register_chain_input]
+set test_outputs [get_ports {scan_out[*]}]
+set test_outputs [lsearch -all -inline -not -exact $test_outputs $register_chain_output]
 set_input_delay {*}$core_outside -max $test_input $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max $test_output [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $test_output $test_outputs
+set_output_delay {*}$core_outside -min 0 $test_outputs
+set_input_delay {*}$register_outside -max $test_input $register_chain_input
+set_input_delay {*}$register_outside -min 0 $register_chain_input
+set_output_delay {*}$register_outside -max $test_output $register_chain_output
+set_output_delay {*}$register_outside -min 0 $register_chain_output
 
 # The flow gives scan_enable the whole core period. It changes only between shift and capture, at the test period,
 # where sign-off times it, and the flow leaves it free only so that the shift paths get their hold repaired.

@@ -401,7 +401,15 @@ Scan
 Every flip-flop is a scan flip-flop. Each partition has eight chains (``scan_in[i]`` to ``scan_out[i]``) and the
 top eight of its own. The top brings all 40 chains to its ports: chains 0 to 7 are the top's own, and chains 8+8g to
 15+8g are those of ``u_group<g>``. Clock gates pass the clock while ``scan_enable`` is high. No chain ends on the
-first stage of a synchronizer.
+first stage of a synchronizer. Each chain holds flops of one clock: the top's chain 0 holds its 87 ``reg_clk``
+flops and chains 1 to 7 its ``clk`` flops (896 each), so no chain needs a lockup latch. The two clocks are driven in
+phase in test, but they reach their flops through two trees whose arrivals differ by up to 54 ps at SS (run dc-04),
+which a crossing inside a chain would have to absorb in hold. The longest chain, and so the shift length, is a
+partition's 1,613 flops.
+
+In func mode the scan inputs reach no register, because every scan flop takes D while ``scan_enable`` is low, and
+their ports are false paths there. A proof on each final netlist shows that no register's next state depends on
+``scan_in`` with the test controls low.
 
 Floorplan
 ---------
@@ -443,8 +451,9 @@ gets delay buffers at its root until its registers' mean arrival equals the part
 plus the insertion delay that comes with the partition's views), at SS. The ``reg_clk`` tree is delayed at its root
 to the same mean, since the test modes drive both clocks in phase from one source.
 
-At both levels the memories' clock pins are left out of the tree builder's macro tree and join the register tree at
-its nearest leaf, so that they are balanced with the registers. In the partition, a leaf of the tree whose registers
+At both levels the memories' clock pins are left out of the tree builder's macro tree and join the register tree on
+a leaf buffer of their own, a copy of the nearest leaf buffer fed from the same net and placed beside the pin, so
+that they are balanced with the registers and no register shares a net with a memory pin. In the partition, a leaf of the tree whose registers
 lie across a memory column from its buffer gets a second buffer on their side of the column, on the same input net,
 since the metal over the columns is kept for the memories' nets and a leaf net that crosses is routed round the
 column's end. After the tree, each scan chain is reordered so
