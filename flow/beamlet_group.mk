@@ -51,17 +51,17 @@ beamlet_group-gds:
 # ECO on the routed database: repair of what routing left (flow/common/eco.tcl), a new 6_1_fill.odb, and the final
 # report and GDS made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb.
 beamlet_group-eco:
-	test -f $(BEAMLET_GROUP_RESULTS)/6_1_fill_routed.odb || cp $(BEAMLET_GROUP_RESULTS)/6_1_fill.odb $(BEAMLET_GROUP_RESULTS)/6_1_fill_routed.odb
+	cp $(BEAMLET_GROUP_RESULTS)/6_1_fill.odb $(BEAMLET_GROUP_RESULTS)/6_1_fill_routed.odb
 	$(BEAMLET_GROUP_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(BEAMLET_GROUP_ORFS) do-6_report do-gds
 
-# Every stage after placement, in order.
+# Every stage after placement, in order. The ECO stage makes the final report and the GDS.
 beamlet_group-layout:
 	$(MAKE) --no-print-directory beamlet_group-cts
 	$(MAKE) --no-print-directory beamlet_group-grt
 	$(MAKE) --no-print-directory beamlet_group-route
 	$(MAKE) --no-print-directory beamlet_group-finish
-	$(MAKE) --no-print-directory beamlet_group-gds
+	$(MAKE) --no-print-directory beamlet_group-eco
 
 # CHECKS
 # CI runs the flow through global placement and checks that database. Give BEAMLET_GROUP_CHECK_ODB the detailed

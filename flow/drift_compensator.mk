@@ -55,7 +55,7 @@ drift_compensator-gds:
 # ECO on the routed database: repair of what routing left (flow/common/eco.tcl), a new 6_1_fill.odb, and the final
 # report and GDS made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb.
 drift_compensator-eco:
-	test -f $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill_routed.odb || cp $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill.odb $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill_routed.odb
+	cp $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill.odb $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill_routed.odb
 	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(DRIFT_COMPENSATOR_ORFS) do-6_report do-gds
 
@@ -64,7 +64,7 @@ drift_compensator-layout:
 	$(MAKE) --no-print-directory drift_compensator-grt
 	$(MAKE) --no-print-directory drift_compensator-route
 	$(MAKE) --no-print-directory drift_compensator-finish
-	$(MAKE) --no-print-directory drift_compensator-gds
+	$(MAKE) --no-print-directory drift_compensator-eco
 
 # CHECKS
 # The placed top against the SDCs (objects that match nothing, unconstrained endpoints, macros, supplies), then
