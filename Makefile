@@ -126,6 +126,7 @@ handoff:
 
 flat-timing:
 	$(MAKE) --no-print-directory -j2 flat-timing-slow flat-timing-fast
+	scripts/flat_timing.sh --budget
 
 flat-timing-slow flat-timing-fast: flat-timing-%:
 	scripts/flat_timing.sh $*
@@ -135,7 +136,9 @@ flat-timing-trial:
 	scripts/flat_timing.sh --trial slow
 	scripts/flat_timing.sh --trial fast
 
-# A partition netlist with one cell renamed must stop the script at the link. The trial writes the placed netlist.
+# A partition netlist with one cell renamed must stop the script at the link, and a shift SDC that holds the clock
+# gates' test enables at 1 must stop it on the registers that it leaves without a clock. The trial writes the placed
+# netlist.
 FLAT_TIMING_SELFTEST = build/flat_timing/selftest
 
 flat-timing-selftest:
@@ -146,6 +149,11 @@ flat-timing-selftest:
 	! FLAT_OUT=$(FLAT_TIMING_SELFTEST) FLAT_PARTITION_NETLIST=$(FLAT_TIMING_SELFTEST)/beamlet_group_renamed.v \
 	    scripts/flat_timing.sh --trial slow func > $(FLAT_TIMING_SELFTEST)/renamed.log
 	grep -q "FAILED: link_design" $(FLAT_TIMING_SELFTEST)/renamed.log
+	sed '$$a set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]' \
+	    constraints/drift_compensator_shift.sdc > $(FLAT_TIMING_SELFTEST)/gates_held.sdc
+	! FLAT_OUT=$(FLAT_TIMING_SELFTEST) FLAT_SDC=$(FLAT_TIMING_SELFTEST)/gates_held.sdc \
+	    scripts/flat_timing.sh --trial slow shift > $(FLAT_TIMING_SELFTEST)/gates_held.log
+	grep -q "FAILED: [0-9]* unconstrained endpoints in shift mode" $(FLAT_TIMING_SELFTEST)/gates_held.log
 
 # SCAN FLUSH
 # Shift simulation through every chain. The netlists default to the final ones; give another netlist or a database

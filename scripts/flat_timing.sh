@@ -2,15 +2,41 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+out=${FLAT_OUT:-build/flat_timing}
+
+# BUDGET TABLE
+# The budgets of both corners, from the sessions' own tables, under one header.
+if [ "${1:-}" = --budget ]; then
+    parts=""
+    for part in budget_slow_func budget_slow_shift budget_fast_func budget_fast_shift; do
+        test -f $out/$part.tsv || { echo "flat_timing: missing file $out/$part.tsv" >&2; exit 1; }
+        parts="$parts $out/$part.tsv"
+    done
+    {
+        echo "# Written by scripts/flat_timing.sh --budget from the tables of scripts/flat_timing.tcl:"
+        sed -n 's/^# Written by scripts\/flat_timing.tcl: /# /p' $parts
+        echo "# Each figure is the worst over the group's pins, in ps from the mean clock arrival at the copy's own"
+        echo "# registers. Inputs: latest and earliest arrival at the copy's first cells on each port net. Outputs:"
+        echo "# period + reference - setup uncertainty - required time, and reference + hold uncertainty - hold-required"
+        echo "# time, at the copy's output driver. Margins are budget max - outside max and outside min - budget min."
+        echo "# The slew is the worst at those first cells or at the output driver, at the corner's own delays."
+        echo "# A dash marks a pin without a path of clk, as scan_enable in func mode, where it is held at 0."
+        sed -n 2p $out/budget_slow_func.tsv
+        for part in $parts; do tail -n +3 $part; done
+    } > $out/budget.tsv.$$
+    mv $out/budget.tsv.$$ $out/budget.tsv
+    echo "flat_timing: $out/budget.tsv, $(grep -vc '^#' $out/budget.tsv) lines"
+    exit 0
+fi
+
 trial=0
 if [ "${1:-}" = --trial ]; then
     trial=1
     shift
 fi
-corner=${1:?usage: flat_timing.sh [--trial] slow|fast [func shift capture]}
+corner=${1:?usage: flat_timing.sh [--trial] slow|fast [func shift capture], or flat_timing.sh --budget}
 shift
 modes=${*:-func shift capture}
-out=${FLAT_OUT:-build/flat_timing}
 flow=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p $out build/flat_timing
 
@@ -54,6 +80,7 @@ fi
 # SESSIONS
 for mode in $modes; do
     name=$([ $trial = 1 ] && echo trial_${corner}_$mode || echo ${corner}_$mode)
+    rm -f $out/budget_${corner}_$mode.tsv
     FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_TRIAL=$trial FLAT_CELL_LIBS="$cell_libs" FLAT_OUT=$out \
         sta -no_init -no_splash -exit -threads ${FLAT_THREADS:-4} scripts/flat_timing.tcl > $out/$name.log 2>&1 \
         || { tail -20 $out/$name.log; exit 1; }

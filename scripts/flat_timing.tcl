@@ -135,6 +135,19 @@ if {!$trial} { set_propagated_clock [all_clocks] }
 # so the same derate is set here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# SCAN ENABLE
+# OpenSTA disables a cell's unconditional arc once one of its conditional arcs between the same pins is true. On the
+# ICG that arc is CLK to GCLK when ENA + !ENA*SE, and it carries only the falling edge, so with scan_enable held at 1
+# at the port no gated register gets a clock. Shift mode is held at the scan flops' SE pins instead, which keeps
+# every flop on its scan input and leaves the gates, open in silicon, timed as clock cells with their enable checks.
+set scan_enable_pin [sta::get_port_pin [get_ports scan_enable]]
+if {[sta::pin_case_logic_value $scan_enable_pin] eq "1"} {
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+    unset_case_analysis [get_ports scan_enable]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    progress "scan_enable held at 1 on the SE pins of [llength $scan_flops] scan flops instead of at its port"
+}
 progress "constraints read"
 
 # WORST PATHS
@@ -155,12 +168,23 @@ set rows {}
 lappend rows [list design all {*}[worst_path max] {*}[worst_path min]]
 progress "timing updated"
 
-# In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the gated
-# registers are left out of every figure here. Their count is given with the table.
+# UNCONSTRAINED ENDPOINTS
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
+set report [string trim [sta::redirect_string_end]]
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} [sta::redirect_string_end] -> unconstrained
+if {$report ne "" && ![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.} $report -> unconstrained]} {
+    fail "check_setup gave an unread report: [lindex [split $report \n] 0]"
+}
+if {$unconstrained} {
+    puts [join [lrange [split $report \n] 0 10] \n]
+    fail "$unconstrained unconstrained endpoints in $mode mode"
+}
+
+# The worst paths in full, for the log
+foreach side {max min} {
+    report_checks -path_delay $side -format full_clock_expanded -fields {input cap slew} -digits 1
+}
 
 # The paths that start and end inside one copy
 foreach partition $partitions {
@@ -172,11 +196,20 @@ foreach partition $partitions {
 progress "inside paths found"
 
 # PARTITION BOUNDARY
-set groups {in_* pix_* est_* cfg_* rst_n scan_*}
+# scan_enable has a group of its own, apart from the chains' scan_* pins.
+proc group_pins {partition group args} {
+    set pins [get_pins -quiet $partition/$group {*}$args]
+    if {$group ne "scan_*"} { return $pins }
+    set chains [lsearch -all -inline -not -glob [lmap pin $pins { get_full_name $pin }] */scan_enable]
+    if {![llength $chains]} { return {} }
+    return [get_pins $chains]
+}
+
+set groups {in_* pix_* est_* cfg_* rst_n scan_* scan_enable}
 foreach partition $partitions {
     set grouped {}
     foreach group $groups {
-        set pins [get_pins -quiet $partition/$group]
+        set pins [group_pins $partition $group]
         if {![llength $pins]} { fail "$partition has no pins $group" }
         lappend rows [list $partition $group {*}[worst_path max -through $pins] {*}[worst_path min -through $pins]]
         lappend grouped {*}[lmap pin $pins { get_full_name $pin }]
@@ -210,9 +243,9 @@ puts "flat_timing: $corner corner, $mode mode[expr {$trial ? ", TRIAL without pa
 puts "worst setup [lindex $rows 0 2] ps, [lindex $rows 0 3]"
 puts "worst hold  [lindex $rows 0 4] ps, [lindex $rows 0 5]"
 puts "$unconstrained unconstrained endpoints"
-puts "setup/hold [join [lmap partition $partitions { format %-18s $partition }] ""]"
+puts "[format %-12s setup/hold][join [lmap partition $partitions { format %-18s $partition }] ""]"
 foreach group [concat inside $groups] {
-    set line [format %-10s $group]
+    set line [format %-12s $group]
     foreach partition $partitions {
         foreach row $rows {
             if {[lindex $row 0] eq $partition && [lindex $row 1] eq $group} {
@@ -223,3 +256,175 @@ foreach group [concat inside $groups] {
     puts $line
 }
 progress "table $out_dir/$name.tsv"
+
+# BUDGETS
+# Each copy's ports measured as the partition's budgets count them, from the mean clock arrival at the copy's own
+# registers (memories left out, as the partition's SDC leaves them out in its sign-off). An input gives its latest
+# and earliest arrival at the copy's first cells on the port's net. An output gives the outside delay that would
+# leave the top's checks as they are: the period and the reference, less the required time at the copy's output
+# driver and the setup uncertainty, which the partition's SDC charges inside; for hold, the reference and the hold
+# uncertainty, less the hold-required time there. Paths of clocks other than clk are left out and counted.
+set budget_groups {}
+if {!$trial && $mode eq "func"} { set budget_groups {in_* pix_* est_* cfg_* rst_n scan_* scan_enable} }
+if {!$trial && $mode eq "shift"} { set budget_groups {scan_* scan_enable} }
+if {![llength $budget_groups]} {
+    progress "no budgets measured in [expr {$trial ? "a trial" : "$mode mode"}]"
+    exit 0
+}
+
+proc read_text {path} {
+    require_file $path
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc sdc_value {path pattern} {
+    if {![regexp -- $pattern [read_text $path] -> value]} { fail "$path has no line like '$pattern'" }
+    return $value
+}
+
+set interface_sdc constraints/beamlet_group_interface.sdc
+set partition_sdc constraints/beamlet_group_$mode.sdc
+set input_inside [sdc_value $interface_sdc {\nset input_inside (\d+)\n}]
+set output_inside [sdc_value $interface_sdc {\nset output_inside (\d+)\n}]
+set enable_share [sdc_value $interface_sdc {-max \[expr \{([\d.]+) \* \$period\}\] \[get_ports scan_enable\]}]
+set setup_uncertainty [sdc_value $partition_sdc {set_clock_uncertainty -setup (\d+) }]
+set hold_uncertainty [sdc_value $partition_sdc {set_clock_uncertainty -hold (\d+) }]
+set period [get_property [get_clocks clk] period]
+
+# The latest (max) or earliest (min) arrival of clk at a pin, or the tightest required time, in ps
+set other_clocks {}
+proc pin_time {pin side what} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) ([v^]) } [$path tag] -> clock clock_edge]} {
+                $paths finish
+                fail "unread path tag '[$path tag]' at [get_full_name $pin]"
+            }
+            if {$clock ne "clk" || $clock_edge ne "^"} {
+                dict incr ::other_clocks "$clock $clock_edge"
+                continue
+            }
+            set time [expr {$what eq "arrival" ? [$path arrival] : [$path required]}]
+            if {abs($time) > 1e-6} { continue }
+            set time [sta::time_sta_ui $time]
+            set later [expr {($side eq "max") == ($what eq "arrival")}]
+            if {$found eq "" || ($later ? $time > $found : $time < $found)} { set found $time }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+set skipped [lsort -unique [lmap cell [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
+    get_property $cell ref_name }]]
+if {[info commands ::clock_arrival::latencies] eq ""} { fail "the SDC did not load ::clock_arrival::latencies" }
+set latencies [::clock_arrival::latencies $skipped]
+if {![dict exists $latencies clk]} { fail "clk reaches no register" }
+sta::find_requireds
+
+set budget_rows {}
+set unused {}
+foreach partition $partitions {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} [dict get $latencies clk] {
+        if {[string match $partition/* [get_full_name $pin]]} {
+            set sum [expr {$sum + [lindex [dict values $corners] 0]}]
+            incr count
+        }
+    }
+    if {!$count} { fail "no register of $partition has a clock" }
+    set reference [sta::time_sta_ui [expr {$sum / $count}]]
+
+    foreach group $budget_groups {
+        foreach direction {input output} {
+            set pins [group_pins $partition $group -filter "direction == $direction"]
+            if {![llength $pins]} { continue }
+            set worst {max {} max_at - min {} min_at - slew 0.0 slew_at -}
+            foreach port $pins {
+                set name [get_full_name $port]
+                set net [get_nets -quiet $name]
+                if {![llength $net]} { fail "no net $name inside $partition" }
+                set cells {}
+                foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+                    if {![get_property $pin is_hierarchical]} { lappend cells $pin }
+                }
+                if {![llength $cells]} {
+                    dict lappend unused $group $name
+                    continue
+                }
+                foreach cell_pin $cells {
+                    set slew [get_property $cell_pin slew_max]
+                    if {$slew > [dict get $worst slew]} {
+                        dict set worst slew $slew
+                        dict set worst slew_at $name
+                    }
+                    if {$direction eq "input"} {
+                        set late [pin_time $cell_pin max arrival]
+                        set early [pin_time $cell_pin min arrival]
+                        set outside_max [expr {$late eq "" ? "" : $late - $reference}]
+                        set outside_min [expr {$early eq "" ? "" : $early - $reference}]
+                    } else {
+                        set late [pin_time $cell_pin max required]
+                        set early [pin_time $cell_pin min required]
+                        set outside_max [expr {$late eq "" ? "" : $period + $reference - $setup_uncertainty - $late}]
+                        set outside_min [expr {$early eq "" ? "" : $reference + $hold_uncertainty - $early}]
+                    }
+                    if {$outside_max ne "" && ([dict get $worst max] eq "" || $outside_max > [dict get $worst max])} {
+                        dict set worst max $outside_max
+                        dict set worst max_at $name
+                    }
+                    if {$outside_min ne "" && ([dict get $worst min] eq "" || $outside_min < [dict get $worst min])} {
+                        dict set worst min $outside_min
+                        dict set worst min_at $name
+                    }
+                }
+            }
+            set budget_max [expr {$group eq "scan_enable" ? $enable_share * $period
+                : $direction eq "input" ? $period - $input_inside : $period - $output_inside}]
+            set row [list $mode $group $direction $partition $corner [format %.1f $reference]]
+            foreach side {max min} {
+                set value [dict get $worst $side]
+                lappend row [expr {$value eq "" ? "-" : [format %.1f $value]}]
+            }
+            set budget_min 0.0
+            lappend row [format %.1f $budget_max] [format %.1f $budget_min]
+            set value [dict get $worst max]
+            lappend row [expr {$value eq "" ? "-" : [format %.1f [expr {$budget_max - $value}]]}]
+            set value [dict get $worst min]
+            lappend row [expr {$value eq "" ? "-" : [format %.1f [expr {$value - $budget_min}]]}]
+            lappend row [format %.1f [dict get $worst slew]] [dict get $worst max_at] [dict get $worst min_at] \
+                [dict get $worst slew_at]
+            lappend budget_rows $row
+        }
+    }
+}
+dict for {group names} $unused {
+    puts "flat_timing: [llength $names] pins of $group reach no cell, from [lindex $names end] to [lindex $names 0]"
+}
+if {[dict size $other_clocks]} { puts "flat_timing: paths of other clocks left out: $other_clocks" }
+progress "budgets measured"
+
+proc extracted {spef} {
+    set channel [open $spef]
+    set head [read $channel 1000]
+    close $channel
+    if {![regexp {\*DATE "([^"]+)"} $head -> date]} { fail "$spef has no *DATE line" }
+    return "$spef (extracted $date)"
+}
+
+set budget [open $out_dir/budget_${corner}_$mode.tsv w]
+puts $budget "# Written by scripts/flat_timing.tcl: $corner corner, $mode mode, $top_netlist\
+    [extracted $top_spef], $partition_netlist [extracted $partition_spef], $sdc"
+puts $budget [join {mode group direction partition corner reference_ps outside_max_ps outside_min_ps budget_max_ps
+    budget_min_ps max_margin_ps min_margin_ps slew_ps max_at min_at slew_at} \t]
+foreach row $budget_rows { puts $budget [join $row \t] }
+close $budget
+progress "budgets $out_dir/budget_${corner}_$mode.tsv"
