@@ -465,7 +465,7 @@ Partition port budget
 The partition has one constraint set for its four placements. Each port group gets an outside delay, which the top
 may take from the partition's reference (the mean clock arrival at the partition's registers) to the pin or from the
 pin onward, and a minimum delay. The first budget gave every input 200 ps inside and every output 300 ps, with a
-minimum of 0. It was set again once from flat timing of the routed design (run ft-02, partition bg-05 and top
+minimum of 0. It was set again once from flat timing of the routed design (run ft-03, on partition bg-05 and top
 dc-04), in which every copy's port paths were measured against that copy's own reference, at SS for the outside
 delay and at SS and FF for the minimum.
 
@@ -524,7 +524,7 @@ scan_enable   input      0      --        --        --        --        0
 The positive minimums of ``pix_ready``, ``est_ready``, ``cfg_rdata``, ``cfg_done`` and ``scan_out`` are promises of the
 top, which flat timing must show held in every copy. In the shift and capture modes the inside delays are the same,
 and the outside delay is the 5 ns period less them. The generated table of the measurement is kept with the flat
-timing records of run ft-02.
+timing records of run ft-03.
 
 Budgets
 -------
