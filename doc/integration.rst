@@ -189,16 +189,16 @@ case analysis, then sources the level's interface file. The interface file holds
 and the port budgets. A fifth file, the flow's SDC, leaves ``scan_enable`` (and at the top ``scan_mode``) free so
 that the flow repairs the shift paths too. The partition's views were written from its flow SDC.
 
-The partition's constraint set is its three mode files over ``beamlet_group_interface.sdc``. Its budgets are the
-first partition budget of the specification (section Budgets), chosen in the Design review (item R12). Every input
-has 200 ps inside the partition and every output 300 ps, counted from the mean clock arrival at the partition's
-registers, with a minimum delay of 0 outside. ``scan_enable`` gets 60% of the period inside, because it fans out to
-every scan flop and clock gate. The same set holds for all four copies.
-
-The set has not been rebudgeted yet. Flat timing across both levels is the measure of it (run records ft-01 and
-ft-02). In ft-02, with bg-05 and dc-04, every partition port group meets setup in func mode except the south
-copies' scan inputs (-88.5 ps in ``u_group0`` and -45.4 ps in ``u_group2`` at SS), and boundary hold misses at FF
-reach -17.6 ps (``u_group3``'s estimate output into the assembler). These are the figures for the rebudget.
+The partition's constraint set is its three mode files over ``beamlet_group_interface.sdc``. Its budgets were set
+once from flat timing of the four placed copies (run ft-03, on bg-05 and dc-04), with a 50 ps setup margin and a
+20 ps hold margin. The table, the measured figures per copy and the derivation of the margins are in the
+specification (section Floorplan, Partition port budget). All budgets count from the mean clock arrival at the
+partition's registers. A negative minimum delay (stream input -20 ps, estimate outputs -120 ps, pixel outputs -50
+ps, configuration inputs -30 ps) is held by the partition; a positive one (``pix_ready`` 30 ps, ``est_ready`` 10 ps,
+``cfg_rdata`` and ``cfg_done`` 40 ps, ``scan_out`` 20 ps) is a promise of the top, which flat timing checks.
+``scan_enable`` keeps 60% of the period inside. In func mode the scan inputs are false paths, because every scan
+flop takes D while ``scan_enable`` is low; a proof on the final netlist backs the exception. The same set holds for
+all four copies.
 
 The SDCs must be read from a folder in which ``constraints/`` holds them (the repository or ``build/handoff``),
 because each mode file sources its interface file by that path. Every interface file sources
@@ -244,9 +244,13 @@ No LEF or Liberty view of the top is written. To time the block in a chip, read 
 ``scripts/flat_timing.tcl`` does. Read both netlists and link ``drift_compensator``, read the top's SPEF first and
 then the partition's once for each copy with ``read_spef -path u_groupN`` (OpenSTA joins a partition's port nets to
 the top's only where those are already read), set ``::clock_tree_built`` to 1 and read the mode's SDC. The top's
-own SDC cannot name the partition's memories, so their 10% derate is set again after it. The top's sign-off run
-reads the partitions through their Liberty views and missed most of the boundary hold misses that flat timing shows
-(dc-04 against ft-02).
+own SDC cannot name the partition's memories, so their 10% derate is set again after it.
+
+The partition's Liberty views carry, for every input, setup and hold tables timed with the partition's own 5%
+derates over clock pin slews of 0 to 100 ps and data pin slews of 0 to 400 ps, and for every output a latest and an
+earliest clock-to-output arc (the earliest tagged ``sdf_cond : "earliest"``). Input pins carry a 320 ps
+``max_transition``. Timed through these views, the top reads every register-to-register boundary path within 2.5 ps
+of flat timing (run vw-01); the views written before that run missed most of the boundary hold misses.
 
 The manifest holds these fields:
 
