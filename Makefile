@@ -165,3 +165,32 @@ scan-flush-drift_compensator:
 # Broken copies of the partition netlist, each of which the check must fail.
 scan-flush-selftest:
 	$(PYTHON) scripts/scan_flush.py selftest $(SCAN_FLUSH_BEAMLET_GROUP)
+
+# SCAN FUNCTIONAL PROOF
+# With the test controls low, scan_in changes no register, memory or output: the proof behind the func-mode false
+# paths from scan_in. The top's proof holds the partitions as boxes and rests on the partition's own.
+SCAN_FUNC_PROOF_BEAMLET_GROUP ?= $(BEAMLET_GROUP_RESULTS)/6_final.v
+SCAN_FUNC_PROOF_DRIFT_COMPENSATOR ?= $(DRIFT_COMPENSATOR_RESULTS)/6_final.v
+SCAN_FUNC_PROOF_SELFTEST = build/scan_func_proof/selftest
+
+.PHONY: scan-func-proof-beamlet_group scan-func-proof-drift_compensator scan-func-proof-selftest
+
+scan-func-proof-beamlet_group:
+	scripts/scan_func_proof.sh beamlet_group $(SCAN_FUNC_PROOF_BEAMLET_GROUP)
+
+scan-func-proof-drift_compensator: scan-func-proof-beamlet_group
+	scripts/scan_func_proof.sh drift_compensator $(SCAN_FUNC_PROOF_DRIFT_COMPENSATOR) $(SCAN_FUNC_PROOF_BEAMLET_GROUP)
+
+# With the test controls left free, scan_in reaches the chain heads, so both proofs must stop on unproven points.
+scan-func-proof-selftest:
+	mkdir -p $(SCAN_FUNC_PROOF_SELFTEST)
+	! scripts/scan_func_proof.sh --free beamlet_group $(SCAN_FUNC_PROOF_BEAMLET_GROUP) \
+	    > $(SCAN_FUNC_PROOF_SELFTEST)/beamlet_group.log
+	! scripts/scan_func_proof.sh --free drift_compensator $(SCAN_FUNC_PROOF_DRIFT_COMPENSATOR) \
+	    $(SCAN_FUNC_PROOF_BEAMLET_GROUP) > $(SCAN_FUNC_PROOF_SELFTEST)/drift_compensator.log
+	for level in beamlet_group drift_compensator; do \
+	    cat $(SCAN_FUNC_PROOF_SELFTEST)/$$level.log; \
+	    grep -q "^  next state of " $(SCAN_FUNC_PROOF_SELFTEST)/$$level.log && \
+	    grep -q "FAIL: [1-9][0-9]* of [0-9]* equivalence points unproven" $(SCAN_FUNC_PROOF_SELFTEST)/$$level.log \
+	        || exit 1; \
+	done
