@@ -253,10 +253,7 @@ scan-flush-drift_compensator:
 
 # Broken copies of the partition netlist, each of which the check must fail.
 scan-flush-selftest:
-<<<<<<< HEAD
 	$(PYTHON) scripts/scan_flush.py selftest $(SCAN_FLUSH_BEAMLET_GROUP) --top $(SCAN_FLUSH_DRIFT_COMPENSATOR)
-=======
-	$(PYTHON) scripts/scan_flush.py selftest $(SCAN_FLUSH_BEAMLET_GROUP)
 
 # SCAN FUNCTIONAL PROOF
 # With the test controls low, scan_in changes no register, memory or output: the proof behind the func-mode false
@@ -286,4 +283,3 @@ scan-func-proof-selftest:
 	    grep -q "FAIL: [1-9][0-9]* of [0-9]* equivalence points unproven" $(SCAN_FUNC_PROOF_SELFTEST)/$$level.log \
 	        || exit 1; \
 	done
->>>>>>> wt-proof
