@@ -19,8 +19,3 @@ source constraints/drift_compensator_interface.sdc
 # only add buffers to nets that have no timed transition. Their networks still get slew and load repair.
 set_max_delay 5000 -from [get_ports {scan_enable scan_mode}]
 set_false_path -hold -from [get_ports {scan_enable scan_mode}]
-
-# SCAN INPUTS
-# The scan inputs are read only in shift mode. Their setup gets the 1 ns bound from the port that func mode sets,
-# and their hold is kept, so that the flow delays them enough for shift.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]

@@ -12,11 +12,3 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
 source constraints/drift_compensator_interface.sdc
-
-# SCAN INPUTS
-# With scan_enable and scan_mode held low every scan flop takes D, so no scan input can change a register in this
-# mode. The proof runs on the final netlist (make scan-func-proof-drift_compensator). The scan inputs are timed in
-# shift mode; here they keep a 1 ns bound from the port, so that the chain heads' scan pins stay constrained, and no
-# hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]

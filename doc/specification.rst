@@ -407,9 +407,11 @@ phase in test, but they reach their flops through two trees whose arrivals diffe
 which a crossing inside a chain would have to absorb in hold. The longest chain, and so the shift length, is a
 partition's 1,613 flops.
 
-In func mode the scan inputs reach no register, because every scan flop takes D while ``scan_enable`` is low, and
-their ports are false paths there. A proof on each final netlist shows that no register's next state depends on
-``scan_in`` with the test controls low.
+In func mode the scan inputs reach no register, because every scan flop takes D while ``scan_enable`` is low. The
+partition's func constraints therefore bound its scan inputs by the 5 ns test period, without a hold check, so that
+the partition keeps only 150 ps inside for them; a proof on the final netlist shows that no register's next state
+depends on ``scan_in`` with the test controls low. At the top the scan inputs are timed at the full clock rate in
+func mode, against their 550 ps port budget, as every other input.
 
 Floorplan
 ---------
