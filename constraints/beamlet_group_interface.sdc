@@ -56,11 +56,11 @@ set_output_delay {*}$outside -min 40 $config_outputs
 
 # Test
 # The scan enable fans out to every scan flop and clock gate, so it gets 60% of the period inside the partition.
-# The scan inputs keep only 150 ps inside, the port buffer and the first flop's setup, since the top brings them
-# across the die.
+# The scan inputs are read only at the test period, at which the top takes up to 2,380 ps to bring them across the
+# die; func mode bounds them by that period.
 set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports scan_enable]
 set_input_delay {*}$outside -min 0 [get_ports scan_enable]
-set_input_delay {*}$outside -max [expr {$period - 150}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 2380 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {$period - 230}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 20 [get_ports {scan_out[*]}]

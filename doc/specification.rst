@@ -408,8 +408,7 @@ which a crossing inside a chain would have to absorb in hold. The longest chain,
 partition's 1,613 flops.
 
 In func mode the scan inputs reach no register, because every scan flop takes D while ``scan_enable`` is low. The
-partition's func constraints therefore bound its scan inputs by the 5 ns test period, without a hold check, so that
-the partition keeps only 150 ps inside for them; a proof on the final netlist shows that no register's next state
+partition's func constraints therefore bound its scan inputs by the 5 ns test period, without a hold check; a proof on the final netlist shows that no register's next state
 depends on ``scan_in`` with the test controls low. At the top the scan inputs are timed at the full clock rate in
 func mode, against their 550 ps port budget, as every other input.
 
@@ -482,10 +481,10 @@ We take the worst of the four copies and add margins:
 
 The outside delay is the measured worst plus 50 ps, rounded up to 10 ps, and the minimum is the measured least less
 20 ps, rounded down to 10 ps. A negative minimum means the partition must hold its outputs (or tolerate its inputs)
-for that long after the reference. The scan inputs are the exception: the measured 866 ps plus the margin would leave
-the partition less than its port buffer and the first flop's setup, so the partition keeps 150 ps and the top must
-bring its scan paths under 800 ps at SS. ``scan_enable`` is not timed against a register at the top and keeps its
-first budget.
+for that long after the reference. The scan inputs are the exception: they are read only in shift mode, at the 5 ns
+test period, so their outside delay is the shift-mode measurement (2,321.9 ps at SS in ``u_group2``) plus the
+margin, 2,380 ps in every mode, and func mode bounds them by the test period (section Scan). ``scan_enable`` is not
+timed against a register at the top and keeps its first budget.
 
 The outside delays in ps, at SS:
 
@@ -500,7 +499,7 @@ est_*         output     700    129.0     172.2     145.7     155.4     230     
 cfg_*         input      800    135.8     197.1     115.4     225.6     280     720
 cfg_*         output     700    320.6     259.1     456.6     356.2     510     490
 rst_n         input      800    130.6     212.3     107.9     214.7     270     730
-scan_in       input      800    858.2     719.9     865.7     699.7     850     150
+scan_in       input      800    2,314.4   2,176.1   2,321.9   2,155.9   2,380   2,620
 scan_out      output     700    719.4     506.7     711.8     476.2     770     230
 scan_enable   input      400    --        --        --        --        400     600
 ============  =========  =====  ========  ========  ========  ========  ======  ======
@@ -523,7 +522,8 @@ scan_out      output     0      145.1     55.4      133.3     48.0      20
 scan_enable   input      0      --        --        --        --        0
 ============  =========  =====  ========  ========  ========  ========  ======
 
-The positive minimums of ``pix_ready``, ``est_ready``, ``cfg_rdata``, ``cfg_done`` and ``scan_out`` are promises of the
+The scan inputs' outside delays are those of shift mode, and their inside is that of the 5 ns period. The
+positive minimums of ``pix_ready``, ``est_ready``, ``cfg_rdata``, ``cfg_done`` and ``scan_out`` are promises of the
 top, which flat timing must show held in every copy. In the shift and capture modes the inside delays are the same,
 and the outside delay is the 5 ns period less them. The generated table of the measurement is kept with the flat
 timing records of run ft-03.

@@ -84,7 +84,7 @@ modes = ["func"]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [-0.01, 0.85]
+input_ns = [-0.01, 2.38]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 modes = ["func"]
@@ -163,7 +163,7 @@ modes = ["shift", "capture"]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [-0.01, 4.85]
+input_ns = [-0.01, 2.38]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 modes = ["shift", "capture"]
