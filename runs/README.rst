@@ -17,6 +17,7 @@ bg-04    beamlet_group      GDS and sign-off          -19.9  -533   -84.8  0    
 dc-03    drift_compensator  GDS and sign-off          0      0       -33.5  0        0     4,979
 bg-05    beamlet_group      GDS and sign-off          0      0       -29.6  0        0     9,482
 dc-04    drift_compensator  GDS and sign-off          0      0       -10.5  0        0     4,592
+bg-06    beamlet_group      GDS and sign-off (PASS)   0      0       +4.4   0        0     9,614
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
 Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
@@ -24,16 +25,23 @@ the top's at FF); from bg-04 and dc-03 on it is sign-off's at FF. DRC is the rou
 found no judged marker in bg-04.
 
 The partition at 9 lags (bg-01, bg-02) and 7 lags (bg-03, bg-04, bg-05) and the top on each (dc-01 to dc-04) are
-recorded in the files of the same names; bg-05 and dc-04 are the run of ``make signoff`` from a clean checkout.
+recorded in the files of the same names; bg-05 and dc-04 are the run of ``make signoff`` from a clean checkout. bg-06 is the partition on the rebudgeted
+ports, built stage by stage from bg-05's placement, and the first level to give SIGNOFF PASS.
 ft-01 is the flat timing of bg-04 and dc-03 and ft-02 that of bg-05 and dc-04, with their tables in ``flat/ft-01``
-and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ``signoff.csv`` holds the figures that the sign-off command recorded
+and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ft-03 times ft-02's databases again with every endpoint
+of shift mode timed and measures the port budgets (``flat/ft-03``). vw-01 compares the partition's timing views with
+flat timing. ``signoff.csv`` holds the figures that the sign-off command recorded
 (``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02 and the routed layouts of bg-05 and dc-04:
 the ``*_routed.png`` pictures are the flow's own final routing images, the ``*_cells.png`` ones come from
 ``scripts/layout_picture.py``.
 
 Checks of the project's own that were seen to fail once on a bad input: the flat timing script (a partition netlist
 with one cell renamed, ``make flat-timing-selftest``; also a missing SPEF, an unknown SDC port, a deleted SPEF net),
-the scan shift simulation (six broken partition netlists, ``make scan-flush-selftest``), the four-state simulation
+the flat timing script's shift mode (a shift SDC that holds the clock gates' test enable at 1: 65,551 unconstrained
+endpoints), the scan shift simulation (six broken partition netlists and three top ones, among them a chain that
+crosses clocks, ``make scan-flush-selftest``), the func-mode scan input proof (both levels with the test controls
+left free, ``make scan-func-proof-selftest``), the hand-off (a missing view and a view older than its database,
+``make handoff-selftest``), the four-state simulation
 without a reset (``make fourstate-selftest``), the placed-database check (a misspelt port, missing output delays,
 overlapping macros, an unconnected buffer, a macro without grid vias), the partition floorplan check (a macro turned
 to R0), the top floorplan check (partitions moved and mis-mirrored), the views script (supply pins asked on M5), and the

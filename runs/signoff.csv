@@ -1,18 +1,19 @@
 name,figure,value
 beamlet_group,bench_line_cycles,4102
 beamlet_group,bench_update_cycles,81
-beamlet_group,cell_area_um2,9482.47
+beamlet_group,cell_area_um2,9614.3
 beamlet_group,core_area_um2,24989
 beamlet_group,die_area_um2,25719.1
-beamlet_group,excepted_endpoints,0
-beamlet_group,exceptions,3
-beamlet_group,hold_slack_ns,-0.038292
+beamlet_group,excepted_endpoints,16
+beamlet_group,exceptions,5
+beamlet_group,hold_slack_ns,0.004431
+beamlet_group,max_delays_ns,5
 beamlet_group,period_ns,1
-beamlet_group,power_mw,57.1129
-beamlet_group,setup_slack_ns,0.0012
+beamlet_group,power_mw,57.3539
+beamlet_group,setup_slack_ns,0.014556
 beamlet_group,synth_cells,54533
 beamlet_group,timed_endpoints,79476
-beamlet_group,wire_length_um,310041
+beamlet_group,wire_length_um,318935
 drift_compensator,bench_row_cycles,2063
 drift_compensator,cell_area_um2,4591.56
 drift_compensator,core_area_um2,173136
