@@ -7,14 +7,14 @@ hardened partition `beamlet_group` (eight beamlets, six 256 x 64 memories) place
 
 ![routed partition](runs/pictures/beamlet_group_routed.png)
 
-Routed partition (run bg-05): the six memories in two mirrored columns on the west side, logic toward the
+Routed partition (run bg-06): the six memories in two mirrored columns on the west side, logic toward the
 spine-facing east edge, pins on that edge.
 
-**The design is not signed off.** Both levels have been built to GDS by `make signoff` from a clean checkout and
-run through `signoff` in every mode and at every corner; neither says SIGNOFF PASS. The partition's run (bg-05) is
-open on hold at its input registers and one clock pin's slew; the top's run (dc-04) is open on hold at
-its scan inputs, one pin's slew and the `levels` check, which waits for the partition. What fails is
-listed in `signoff/pending` with its figure and cause, and summarised below.
+**The design is not signed off.** The partition gives SIGNOFF PASS (run bg-06, on the rebudgeted port constraints,
+built stage by stage from the working tree, not yet by one `make signoff` from a clean checkout). The top has not
+been signed off on it: its last signed-off run (dc-04, on the partition's bg-05) is open on hold, one pin's slew and
+the `levels` check, and its rebuild on bg-06's views (dc-05) had not finished sign-off when these figures were
+written. What fails is listed in `signoff/pending` with its figure and cause, and summarised below.
 
 ## Targets and results
 
@@ -22,60 +22,59 @@ Figures name the run that made them (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +1.2 ps (met in every mode and corner); top met in every mode and corner (+1.8 ps at SS in func); flat: -88.5 ps only on the south partitions' scan inputs in func mode | bg-05, dc-04, ft-02 |
-| hold at FF, TT, SS | slack >= 0 | partition -29.6 / -31.5 / -38.3 ps, 111 endpoints at FF, all at the input registers; top -10.5 / -11.5 / -21.9 ps, 7 endpoints at FF (scan inputs into top scan flops, one configuration input of `u_group0`) | bg-05, dc-04 |
-| clock slew at TT | at most 60 ps | partition 66.8 ps on 1 of 12,901 pins (385.5 ps on 58 in bg-04); top within the limit (`clocks` passes) | bg-05, dc-04 |
-| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.3% after routing (111.24 x 224.64 um core) | bg-05 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +14.6 ps (met in every mode and corner); top met in every mode and corner (+1.8 ps at SS in func) on the old views; flat: -88.5 ps on the south partitions' scan inputs in func mode | bg-06, dc-04, ft-03 |
+| hold at FF, TT, SS | slack >= 0 | partition +4.4 / +13.7 / +21.1 ps; top -10.5 / -11.5 / -21.9 ps, 7 endpoints at FF (scan inputs into top scan flops, one configuration input of `u_group0`) | bg-06, dc-04 |
+| clock slew at TT | at most 60 ps | partition 44.0 ps; top within the limit (`clocks` passes) | bg-06, dc-04 |
+| port-register skew | within 50 ps of the mean | partition 20.2 ps at SS | bg-06 |
+| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.8% after routing (111.24 x 224.64 um core) | bg-06 |
 | top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-04 |
-| SLVT share | at most 32% per level | partition 5.9%, top 16.9% | bg-05, dc-04 |
-| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-05, dc-04 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.33%; top 1.60% (11.2 mV, from the bump sources) | bg-05, dc-04 |
-| power at TT, workload | -- | partition 57.1 mW; top 283.2 mW, the four partitions and the row buffer's memories included | bg-05, dc-04 |
+| SLVT share | at most 32% per level | partition 5.5%, top 16.9% | bg-06, dc-04 |
+| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-06, dc-04 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.45%; top 1.60% (11.2 mV, from the bump sources) | bg-06, dc-04 |
+| power at TT, workload | -- | partition 57.4 mW; top 283.2 mW, the four partitions and the row buffer's memories included | bg-06, dc-04 |
 | eight updates after a line | at most 128 cycles | 81 cycles | partition bench, workload |
 | partition line time | at most 4,224 cycles | 4,102 cycles | partition bench, workload |
 | mosaic row time | at most 4,224 cycles | 2,063 cycles | top bench, workload |
-| cells per partition | about 26,000 (ceiling 52,000) | 59,532 routed (51,988 without buffers) | bg-05 |
+| cells per partition | about 26,000 (ceiling 52,000) | 61,195 routed (51,988 without buffers) | bg-06 |
 | cells at the top | about 15,000 (ceiling 30,000) | 31,626 routed (22,474 without buffers and ties; 5,282 hold buffers) | dc-04 |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | `make bench` |
-| flat timing, per partition port group | -- | setup met at every boundary in func mode but the south copies' scan inputs (-88.5 ps at SS); hold inside each copy +2.7 ps at FF, on the boundaries -17.6 ps at worst (FF) | ft-02 |
+| flat timing, per partition port group | -- | every endpoint timed in every mode; hold inside each copy +2.7 ps at FF, on the boundaries -17.6 ps at worst (FF), on bg-05 and dc-04 | ft-03 |
 
 ## Status
 
-The RTL is frozen (specification, section RTL freeze): this pass called for no RTL change.
+The RTL is frozen (specification, section RTL freeze): no RTL change has been made since.
 
 Closed: the specification, interface and review table; the reference model (73 tests); both benches pass every run
 on the RTL, with coverage and mutants above their bars; the four-state reset simulation; the scan shift simulation
-of all 8 partition chains and all 40 top chains; both levels routed to GDS; the project's floorplan and size checks
-on the routed databases.
+of all 8 partition chains and all 40 top chains; the partition's sign-off (bg-06, SIGNOFF PASS) on the port budget
+set again from flat timing (specification, Partition port budget); the partition's timing views, which now read every
+boundary path within 2.5 ps of flat timing (vw-01); flat timing of every endpoint in every mode (ft-03); the top's
+scan chains split by clock (chain 0 holds the 87 `reg_clk` flops), with no lockup latch needed; the project's
+floorplan and size checks on the routed databases.
 
 Open (each with its row in `signoff/pending`):
-- Partition (bg-05): hold at the input registers (`stream_data`, from `in_data` and `scan_in`): -38.3 ps at SS and
-  -29.6 ps at FF, 111 endpoints at FF. Their clocks arrive about 68 ps after the register that the input budgets
-  refer to, so the window between the 200 ps input budget (setup +1.2 ps at `in_data[44]`) and hold is a few ps
-  wide; the scan inputs' misses stand behind their port buffers, where the global-route repair left them. One clock pin
-  (`u_line_memory.read_select[1]`) has 66.8 ps of slew against 60. The next step is an ECO on the routed database
-  (`make beamlet_group-eco`, flow/common/eco.tcl). It was tried once, on bg-04's database at 3 threads: its repair
-  took hold from -84.8 to -14.1 ps and setup from -9.0 to -4.0 ps on the flow's parasitics, but its detailed route
-  still had 1,185 markers in its second round after 54 minutes and was stopped to leave memory for bg-05.
 - Top (dc-04): hold -21.9 ps at SS and -10.5 ps at FF on the top's scan inputs into its own scan flops and, at
-  FF, -5.6 ps into `u_group0`'s configuration input; one pin 1.6 ps over the 320 ps slew limit at SS. The
-  `scan_mode` net and the `reg_rst_n` hold misses of dc-03 are gone.
-- Flat timing (ft-02) shows boundary hold misses at FF (up to -17.6 ps, from `u_group3`'s estimate output into the
-  assembler) that the top's sign-off, reading the partitions through their views, shows only in part; and -88.5 ps of setup
-  at SS in func mode on the south copies' scan inputs. These are the figures for the rebudget.
-- The top's `levels` check needs a partition run that passes.
-- Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-05, dc-04). The die grew from the plan's
+  FF, -5.6 ps into `u_group0`'s configuration input; one pin 1.6 ps over the 320 ps slew limit at SS. dc-04 was
+  built on views that hid most boundary hold misses and the partition pins' input slew (vw-01); its rebuild on
+  bg-06's views (dc-05) reached detailed routing in this pass. Its tree stage showed -581.5 ps of setup, after global
+  route, from `scan_in[0]` to the `reg_clk` chain head `u_register_port/reg_rdata[29]` SI under a 1 ns bound whose
+  cause was not found (the path carries the reference register's 694 ps of latency although the bound ignores clock
+  latency).
+- The top's `levels` check waits for a top run on bg-06's views.
+- The top carries about 4,800 hold buffers (dc-05's tree stage; 5,282 in dc-04). They come from the 5% derates on
+  clock paths that launch and capture do not share: an input's budget counts from the reference register's whole
+  insertion delay (about 645 ps at SS), with no reconvergence credit, so every detector input needs about 10% of it
+  in delay, and the pipelines' two register stages stand together at the south edge, so a clock advanced on the
+  first stage would move the same delay to the second. A shorter tree (the partition's 334 ps and the spine's 256 ps
+  to the north partitions) is the lever; it has not been tried.
+- Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-06, dc-04). The die grew from the plan's
   310 x 388 um to 376 x 470 um with them.
 - Surviving mutants, each examined: `u_correlator.add_valid`'s reset constant, which changes no output (the
   estimator ignores the stray score and every accumulator reloads at a line's first term);
   `u_estimator.pending_first` and `pending_valid`, reachable only with line starts closer than the specification
   allows; `u_mosaic_assembler.head_load`, which changes a value in the one cycle in which nothing reads it.
-- The top's scan chain 0 mixes 87 `reg_clk` flops with `clk` flops without lockup latches; the test modes time the
-  two clocks as one, and their trees are balanced at the root, so its hold rests on that balance.
-- `make signoff` from a clean checkout (bg-05, dc-04) did not run uninterrupted: started at one commit, it built the
-  partition, was stopped in the top's tree stage by a fault of the top's flow SDC, and its top and checks ran from
-  the same clone at the commit with the fix (`make layout-drift_compensator signoff-checks`), which then ran to its
-  end. A whole run takes about four hours at 12 threads.
+- The ECO stage (`flow/common/eco.tcl`) now runs in every layout and keeps a database with nothing to repair, as it
+  did for bg-06; its repair path has not been run since its one stopped try on bg-04.
 - The 13-lag partition runs only the estimator case (`make bench-lags13`), on a copy of the RTL with that default,
   because the sign-off bench may not override parameters.
 
@@ -123,7 +122,8 @@ first target, as CI does (`mkdir build`). A whole `make signoff` wrote 9.6 GB th
 `build` may instead be a link to a larger disk (`ln -s /some/disk/drift_build build`).
 
 - `make ci` is what CI runs: the model tests, the four-state simulation, the benches with coverage and mutants at
-  both levels, and the partition's flow through global placement with its checks. It takes about 20 minutes and
+  both levels, and the partition's flow through global placement with its checks. Its steps run in four lanes
+  that share `CI_CORES` (default: every core); it took 13.6 minutes at `CI_CORES=6` and
   ends with `ci: N passed, 0 failed`.
 - `make signoff` builds both levels from the checkout to GDS and runs the sign-off command and the project's own
   checks on them: `layout-beamlet_group`, then `layout-drift_compensator`, then `signoff-checks`, which ends with
