@@ -287,12 +287,63 @@ proc sdc_value {path pattern} {
 
 set interface_sdc constraints/beamlet_group_interface.sdc
 set partition_sdc constraints/beamlet_group_$mode.sdc
-set input_inside [sdc_value $interface_sdc {\nset input_inside (\d+)\n}]
-set output_inside [sdc_value $interface_sdc {\nset output_inside (\d+)\n}]
-set enable_share [sdc_value $interface_sdc {-max \[expr \{([\d.]+) \* \$period\}\] \[get_ports scan_enable\]}]
+
+# The partition's port budgets, read by evaluating its interface file in a safe interpreter whose delay commands
+# only record their values, {direction pattern} -> {max value min value}
+proc flat_noop {args} {}
+proc flat_first {args} { return [lindex $args 0] }
+proc flat_outside {args} { return {-clock clk} }
+proc flat_period {args} { return $::budget_period }
+proc flat_record {direction args} {
+    set side ""
+    set value ""
+    set ports [lindex $args end]
+    set words [lrange $args 0 end-1]
+    for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        switch -- $word {
+            -max - -min { set side [string range $word 1 end] }
+            -clock - -reference_pin { incr i }
+            -add_delay {}
+            default { set value $word }
+        }
+    }
+    if {$side eq "" || $value eq ""} { fail "unparsed budget line: set_${direction}_delay $args" }
+    foreach pattern $ports { dict set ::budgets [list $direction $pattern] $side $value }
+}
+proc interface_budgets {path period} {
+    set ::budget_period $period
+    set ::budgets {}
+    set sandbox [interp create -safe]
+    foreach command {source set_timing_derate set_driving_cell set_load all_inputs all_outputs} {
+        $sandbox alias $command flat_noop
+    }
+    foreach command {get_ports get_clocks get_lib_cells} { $sandbox alias $command flat_first }
+    $sandbox alias at_mean_arrival flat_outside
+    $sandbox alias get_property flat_period
+    $sandbox alias set_input_delay flat_record input
+    $sandbox alias set_output_delay flat_record output
+    if {[catch {$sandbox eval [read_text $path]} message]} { fail "$path: $message" }
+    interp delete $sandbox
+    return $::budgets
+}
+proc group_budget {budgets direction names side} {
+    set found {}
+    dict for {key sides} $budgets {
+        lassign $key key_direction pattern
+        if {$key_direction ne $direction || ![dict exists $sides $side]} { continue }
+        set glob [string map {[ \\[ ] \\]} $pattern]
+        foreach name $names {
+            if {[string match $glob $name]} { lappend found [dict get $sides $side] }
+        }
+    }
+    if {![llength $found]} { fail "no $side $direction budget for [lindex $names 0]" }
+    return [expr {$side eq "max" ? [tcl::mathfunc::max {*}$found] : [tcl::mathfunc::min {*}$found]}]
+}
 set setup_uncertainty [sdc_value $partition_sdc {set_clock_uncertainty -setup (\d+) }]
 set hold_uncertainty [sdc_value $partition_sdc {set_clock_uncertainty -hold (\d+) }]
 set period [get_property [get_clocks clk] period]
+set port_budgets [interface_budgets $interface_sdc $period]
 
 # The latest (max) or earliest (min) arrival of clk at a pin, or the tightest required time, in ps
 set other_clocks {}
@@ -387,14 +438,14 @@ foreach partition $partitions {
                     }
                 }
             }
-            set budget_max [expr {$group eq "scan_enable" ? $enable_share * $period
-                : $direction eq "input" ? $period - $input_inside : $period - $output_inside}]
+            set names [lmap port $pins { string range [get_full_name $port] [string length $partition/] end }]
+            set budget_max [group_budget $port_budgets $direction $names max]
+            set budget_min [group_budget $port_budgets $direction $names min]
             set row [list $mode $group $direction $partition $corner [format %.1f $reference]]
             foreach side {max min} {
                 set value [dict get $worst $side]
                 lappend row [expr {$value eq "" ? "-" : [format %.1f $value]}]
             }
-            set budget_min 0.0
             lappend row [format %.1f $budget_max] [format %.1f $budget_min]
             set value [dict get $worst max]
             lappend row [expr {$value eq "" ? "-" : [format %.1f [expr {$budget_max - $value}]]}]
