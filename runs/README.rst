@@ -18,6 +18,7 @@ dc-03    drift_compensator  GDS and sign-off          0      0       -33.5  0   
 bg-05    beamlet_group      GDS and sign-off          0      0       -29.6  0        0     9,482
 dc-04    drift_compensator  GDS and sign-off          0      0       -10.5  0        0     4,592
 bg-06    beamlet_group      GDS and sign-off (PASS)   0      0       +4.4   0        0     9,614
+dc-05    drift_compensator  GDS and sign-off (part)   -171.3 --      -71.0  0        0     4,611
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
 Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
@@ -26,7 +27,9 @@ found no judged marker in bg-04.
 
 The partition at 9 lags (bg-01, bg-02) and 7 lags (bg-03, bg-04, bg-05) and the top on each (dc-01 to dc-04) are
 recorded in the files of the same names; bg-05 and dc-04 are the run of ``make signoff`` from a clean checkout. bg-06 is the partition on the rebudgeted
-ports, built stage by stage from bg-05's placement, and the first level to give SIGNOFF PASS.
+ports, built stage by stage from bg-05's placement, and the first level to give SIGNOFF PASS. dc-05 is the top on
+bg-06's views, signed off without its RTL checks and DRC deck for time (its record lists them). ft-04 is the flat
+timing of bg-06 and dc-05.
 ft-01 is the flat timing of bg-04 and dc-03 and ft-02 that of bg-05 and dc-04, with their tables in ``flat/ft-01``
 and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ft-03 times ft-02's databases again with every endpoint
 of shift mode timed and measures the port budgets (``flat/ft-03``). vw-01 compares the partition's timing views with

@@ -11,10 +11,11 @@ Routed partition (run bg-06): the six memories in two mirrored columns on the we
 spine-facing east edge, pins on that edge.
 
 **The design is not signed off.** The partition gives SIGNOFF PASS (run bg-06, on the rebudgeted port constraints,
-built stage by stage from the working tree, not yet by one `make signoff` from a clean checkout). The top has not
-been signed off on it: its last signed-off run (dc-04, on the partition's bg-05) is open on hold, one pin's slew and
-the `levels` check, and its rebuild on bg-06's views (dc-05) had not finished sign-off when these figures were
-written. What fails is listed in `signoff/pending` with its figure and cause, and summarised below.
+built stage by stage from the working tree, not yet by one `make signoff` from a clean checkout). The top, rebuilt
+on bg-06's views (dc-05), passes `levels` and every boundary path to the partitions, but misses setup and hold on
+its own scan inputs (-171.3 ps and -104.1 ps at SS), the port-register skew on one register (52.9 ps against 50) and
+the slew limit on 40 pins of the row buffer; its sign-off ran without its RTL checks and DRC deck. What fails is
+listed in `signoff/pending` with its figure and cause, and summarised below.
 
 ## Targets and results
 
@@ -22,23 +23,23 @@ Figures name the run that made them (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +14.6 ps (met in every mode and corner); top met in every mode and corner (+1.8 ps at SS in func) on the old views; flat: -88.5 ps on the south partitions' scan inputs in func mode | bg-06, dc-04, ft-03 |
-| hold at FF, TT, SS | slack >= 0 | partition +4.4 / +13.7 / +21.1 ps; top -10.5 / -11.5 / -21.9 ps, 7 endpoints at FF (scan inputs into top scan flops, one configuration input of `u_group0`) | bg-06, dc-04 |
-| clock slew at TT | at most 60 ps | partition 44.0 ps; top within the limit (`clocks` passes) | bg-06, dc-04 |
-| port-register skew | within 50 ps of the mean | partition 20.2 ps at SS | bg-06 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +14.6 ps (met in every mode and corner); top -171.3 ps at SS in func, on its scan inputs into the south partitions (16 endpoints), met elsewhere; flat: every partition boundary met | bg-06, dc-05, ft-04 |
+| hold at FF, TT, SS | slack >= 0 | partition +4.4 / +13.7 / +21.1 ps; top -71.0 / -82.2 / -104.1 ps, 22 endpoints at FF, all on its scan inputs into its own chain heads; flat: every partition boundary met | bg-06, dc-05, ft-04 |
+| clock slew at TT | at most 60 ps | partition 44.0 ps; top 33.9 ps | bg-06, dc-05 |
+| port-register skew | within 50 ps of the mean | partition 20.2 ps at SS; top 52.9 ps on 1 of 356 | bg-06, dc-05 |
 | partition outline and utilization | 2:1, 53% at the start | 2.000, 55.8% after routing (111.24 x 224.64 um core) | bg-06 |
-| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-04 |
-| SLVT share | at most 32% per level | partition 5.5%, top 16.9% | bg-06, dc-04 |
-| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-06, dc-04 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.45%; top 1.60% (11.2 mV, from the bump sources) | bg-06, dc-04 |
-| power at TT, workload | -- | partition 57.4 mW; top 283.2 mW, the four partitions and the row buffer's memories included | bg-06, dc-04 |
+| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-05 |
+| SLVT share | at most 32% per level | partition 5.5%, top 17.0% | bg-06, dc-05 |
+| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-06, dc-05 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.45%; top 1.61% (from the bump sources) | bg-06, dc-05 |
+| power at TT, workload | -- | partition 57.4 mW; top 284.2 mW, the four partitions and the row buffer's memories included | bg-06, dc-05 |
 | eight updates after a line | at most 128 cycles | 81 cycles | partition bench, workload |
 | partition line time | at most 4,224 cycles | 4,102 cycles | partition bench, workload |
 | mosaic row time | at most 4,224 cycles | 2,063 cycles | top bench, workload |
 | cells per partition | about 26,000 (ceiling 52,000) | 61,195 routed (51,988 without buffers) | bg-06 |
-| cells at the top | about 15,000 (ceiling 30,000) | 31,626 routed (22,474 without buffers and ties; 5,282 hold buffers) | dc-04 |
+| cells at the top | about 15,000 (ceiling 30,000) | 31,762 routed (22,462 without buffers and ties; about 4,500 hold buffers) | dc-05 |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | `make bench` |
-| flat timing, per partition port group | -- | every endpoint timed in every mode; hold inside each copy +2.7 ps at FF, on the boundaries -17.6 ps at worst (FF), on bg-05 and dc-04 | ft-03 |
+| flat timing, per partition port group | -- | every endpoint timed in every mode; inside each copy hold +4.4 ps at FF and setup +15.9 ps at SS; every boundary group met at FF (ft-03: down to -17.6 ps) | ft-04 |
 
 ## Status
 
@@ -53,21 +54,21 @@ scan chains split by clock (chain 0 holds the 87 `reg_clk` flops), with no locku
 floorplan and size checks on the routed databases.
 
 Open (each with its row in `signoff/pending`):
-- Top (dc-04): hold -21.9 ps at SS and -10.5 ps at FF on the top's scan inputs into its own scan flops and, at
-  FF, -5.6 ps into `u_group0`'s configuration input; one pin 1.6 ps over the 320 ps slew limit at SS. dc-04 was
-  built on views that hid most boundary hold misses and the partition pins' input slew (vw-01); its rebuild on
-  bg-06's views (dc-05) reached detailed routing in this pass. Its tree stage showed -581.5 ps of setup, after global
-  route, from `scan_in[0]` to the `reg_clk` chain head `u_register_port/reg_rdata[29]` SI under a 1 ns bound whose
-  cause was not found (the path carries the reference register's 694 ps of latency although the bound ignores clock
-  latency).
-- The top's `levels` check waits for a top run on bg-06's views.
-- The top carries about 4,800 hold buffers (dc-05's tree stage; 5,282 in dc-04). They come from the 5% derates on
+- Top (dc-05): setup -171.3 ps at SS in func mode from the top's scan inputs into the south partitions' scan inputs,
+  hold -104.1 ps at SS and -71.0 ps at FF from the top's scan inputs into its own chain heads, 52.9 ps of port
+  skew on one register, and 40 row-buffer pins over the 320 ps slew limit (up to 407.4 ps). Their causes were not
+  read in this pass. The ECO stage was stopped on dc-05 for time. Under the flow's own constraints, dc-05's tree
+  stage and global route also read -581.5 ps from `scan_in[0]` to the `reg_clk` chain head under a 1 ns bound whose
+  origin was not found; sign-off's modes do not show that path. The top's root balancing overshot by one delay
+  buffer (646.5 ps against 616.4 ps possible), because its window is narrower than the buffer's 24 ps step.
+- Flat timing (ft-04) shows the same top scan-input misses; every partition boundary meets setup and hold.
+- The top carries about 4,500 hold buffers (dc-05; 5,282 in dc-04). They come from the 5% derates on
   clock paths that launch and capture do not share: an input's budget counts from the reference register's whole
   insertion delay (about 645 ps at SS), with no reconvergence credit, so every detector input needs about 10% of it
   in delay, and the pipelines' two register stages stand together at the south edge, so a clock advanced on the
   first stage would move the same delay to the second. A shorter tree (the partition's 334 ps and the spine's 256 ps
   to the north partitions) is the lever; it has not been tried.
-- Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-06, dc-04). The die grew from the plan's
+- Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-06, dc-05). The die grew from the plan's
   310 x 388 um to 376 x 470 um with them.
 - Surviving mutants, each examined: `u_correlator.add_valid`'s reset constant, which changes no output (the
   estimator ignores the stray score and every accumulator reloads at a line's first term);
