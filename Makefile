@@ -158,7 +158,7 @@ signoff-checks:
 	@failed=0; \
 	for step in signoff-beamlet_group signoff-drift_compensator beamlet_group-final-reports \
 	    drift_compensator-final-reports scan-flush-beamlet_group scan-flush-drift_compensator \
-	    scan-func-proof-beamlet_group flat-timing handoff; do \
+	    scan-func-proof-drift_compensator flat-timing handoff; do \
 	    echo "=== $$step"; \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: step $$step failed"; }; \
 	done; \

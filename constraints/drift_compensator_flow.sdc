@@ -19,3 +19,8 @@ source constraints/drift_compensator_interface.sdc
 # only add buffers to nets that have no timed transition. Their networks still get slew and load repair.
 set_max_delay 5000 -from [get_ports {scan_enable scan_mode}]
 set_false_path -hold -from [get_ports {scan_enable scan_mode}]
+
+# SCAN INPUTS
+# As in functional mode, the scan inputs' setup is bounded by the test period (the proof is that of functional mode),
+# but their hold checks stay, so that repair covers the shift paths into the chain heads.
+set_max_delay 5000 -from [get_ports {scan_in[*]}]

@@ -12,3 +12,12 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
 source constraints/drift_compensator_interface.sdc
+
+# SCAN INPUTS
+# With scan_enable and scan_mode held low every scan flop takes D, and the partitions' own scan flops likewise, so no
+# scan input can change a register, a memory or an output in this mode. The proof runs on the final netlists of both
+# levels (make scan-func-proof-drift_compensator). The scan inputs are timed in shift mode at the 5 ns test period;
+# here they keep that period as a bound, so that the chain heads' scan pins and the partitions' scan inputs stay
+# constrained, and no hold check.
+set_max_delay 5000 -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]

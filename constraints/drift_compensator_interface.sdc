@@ -81,8 +81,11 @@ set_output_delay {*}$register_outside -max $test_output $register_chain_output
 set_output_delay {*}$register_outside -min 0 $register_chain_output
 
 # The flow gives scan_enable the whole core period. It changes only between shift and capture, at the test period,
-# where sign-off times it, and the flow leaves it free only so that the shift paths get their hold repaired.
-set scan_enable_input [expr {$sdc_mode eq "flow" ? 0 : $test_input}]
+# and the flow leaves it free only so that the shift paths get their hold repaired. In shift and capture the
+# partitions count it from 2000 ps outside; the top's net to their pins takes up to 477 ps (flat timing, run ft-04),
+# so the tester gets 1450 ps: 2000 less that net and the partition budget's 50 ps margin (specification, section
+# Scan).
+set scan_enable_input [dict get {flow 0 func 550 shift 1450 capture 1450} $sdc_mode]
 set_input_delay {*}$core_outside -max $scan_enable_input [get_ports scan_enable]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_enable]
 

@@ -409,8 +409,17 @@ partition's 1,613 flops.
 
 In func mode the scan inputs reach no register, because every scan flop takes D while ``scan_enable`` is low. The
 partition's func constraints therefore bound its scan inputs by the 5 ns test period, without a hold check; a proof on the final netlist shows that no register's next state
-depends on ``scan_in`` with the test controls low. At the top the scan inputs are timed at the full clock rate in
-func mode, against their 550 ps port budget, as every other input.
+depends on ``scan_in`` with the test controls low. The top's func constraints bound its scan inputs the same way,
+with the proof on both levels' final netlists (the partitions as boxes whose scan inputs their own proof covers):
+timed at the full clock rate, a top scan input must cross the die to a south partition's scan input within its
+550 ps budget, which run dc-05 missed by 171 ps at SS for a path that func mode never uses.
+
+``scan_enable`` is held by case analysis in every mode that sign-off times, so no check reads its path; flat timing
+measures it against the partitions' budget. Each partition counts it from 40% of the test period outside (2,000 ps
+at 5 ns), and the top's net from its pin to the four partitions' pins took up to 477 ps at SS in shift mode (run
+ft-04). The top therefore gives the tester 1,450 ps for ``scan_enable`` in shift and capture: the 2,000 ps less the
+measured net and the 50 ps setup margin of the partition budget, rounded down to 50 ps. Every other test input keeps
+2,000 ps.
 
 Floorplan
 ---------

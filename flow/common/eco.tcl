@@ -3,17 +3,46 @@
 # and only the nets whose pins changed are routed again. The result replaces 6_1_fill.odb, from which the flow's
 # final report and GDS are made again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# The SDC that the flow wrote beside the database holds the reference pins of the port budgets as the tree stage's
+# estimate chose them. Sign-off chooses them again on the extracted parasitics, and so does the ECO: the database is
+# read without that SDC, and the project's SDC is read once the parasitics are in.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/6_final.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 # The flow's extraction of the final database serves both corners (the kit has one set of RC rules).
 set eco_spef [expr {[env_var_exists_and_non_empty ECO_SPEF] ? $::env(ECO_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco_spef
+proc eco_read_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
+eco_read_parasitics $eco_spef
+set ::clock_tree_built 1
+source $::env(CTS_SDC)
+set_propagated_clock [all_clocks]
+# A load set after the parasitics is timed wrongly until they are read again.
+eco_read_parasitics $eco_spef
+foreach corner {slow fast} {
+    utl::info FLW 986 [format "ECO: mean clock arrival at the registers, %s corner: %.1f ps" $corner \
+        [mean_clock_arrival clk $corner]]
+}
+
+# PORT REGISTER CLOCKS
+# Sign-off holds the registers on port paths within ECO_PORT_SKEW ps of the mean clock arrival at every corner. Where
+# routing left one further out than that less ECO_PORT_SKEW_MARGIN, its clock pin moves to a leaf net of the same
+# branch (the same clock gate or root above the buffers) whose registers lie within ECO_PORT_MOVE_DISTANCE um of it and
+# arrive nearer the mean. Only the registers' clock pins move; the two nets are routed again below.
+source [file join [file dirname [info script]] eco_port_clocks.tcl]
+set moved_clock_nets [eco_port_clocks clk $::env(ECO_PORT_SKEW) $::env(ECO_PORT_SKEW_MARGIN) \
+    $::env(ECO_PORT_MOVE_DISTANCE)]
 report_tns
 report_wns
 report_worst_slack -min
@@ -26,7 +55,7 @@ set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 984 [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations." \
     $setup_worst $hold_worst $electrical]
-if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0 && [llength $moved_clock_nets] == 0} {
     utl::info FLW 985 "ECO: nothing to repair, the routed database is kept."
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     exit
@@ -81,6 +110,9 @@ foreach inst [$block getInsts] {
             dict set changed [$net getName] $net
         }
     }
+}
+foreach net $moved_clock_nets {
+    dict set changed [$net getName] $net
 }
 dict for {name net} $changed {
     set wire [$net getWire]

@@ -86,6 +86,12 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # ECO
 # On extracted parasitics, hold is repaired to 6 ps, the most that flat timing was seen to lose inside a block.
 export ECO_HOLD_MARGIN = 6
+# Sign-off holds the registers on port paths within 5% of the period (50 ps) of the mean clock arrival. The ECO moves
+# one that routing left more than 40 ps off to a leaf net of its branch within 45 um whose registers arrive nearer
+# (in dc-05 the nearest such leaf of the top's register tree stood 30 to 45 um from the two that were off).
+export ECO_PORT_SKEW = 50
+export ECO_PORT_SKEW_MARGIN = 10
+export ECO_PORT_MOVE_DISTANCE = 45
 
 # GDS
 export ADDITIONAL_GDS = $(BEAMLET_GROUP_GDS)
