@@ -114,6 +114,15 @@ foreach inst [$block getInsts] {
 foreach net $moved_clock_nets {
     dict set changed [$net getName] $net
 }
+# With ECO_ROUTE_ALL, every signal and clock net is routed again on its old guides. Routing only the changed nets
+# stopped on dc-05's top after 35 minutes with DRT-1231 (a pin without an access point) on a net it had not touched.
+if {[env_var_equals ECO_ROUTE_ALL 1]} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

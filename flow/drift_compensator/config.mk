@@ -84,8 +84,10 @@ export HOLD_LEFT_SETUP_FLOOR = 30
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO
-# On extracted parasitics, hold is repaired to 6 ps, the most that flat timing was seen to lose inside a block.
-export ECO_HOLD_MARGIN = 6
+# The ECO routes every net again on its old guides, which moves slack by a few ps. On extracted parasitics, hold
+# is repaired to 10 ps: the 6 ps that flat timing was seen to lose inside a block, and 4 ps for the new routes.
+export ECO_ROUTE_ALL = 1
+export ECO_HOLD_MARGIN = 10
 # Sign-off holds the registers on port paths within 5% of the period (50 ps) of the mean clock arrival. The ECO moves
 # one that routing left more than 40 ps off to a leaf net of its branch within 45 um whose registers arrive nearer
 # (in dc-05 the nearest such leaf of the top's register tree stood 30 to 45 um from the two that were off).
