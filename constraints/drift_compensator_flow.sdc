@@ -21,6 +21,7 @@ set_max_delay 5000 -from [get_ports {scan_enable scan_mode}]
 set_false_path -hold -from [get_ports {scan_enable scan_mode}]
 
 # SCAN INPUTS
-# As in functional mode, the scan inputs' setup is bounded by the test period (the proof is that of functional mode),
-# but their hold checks stay, so that repair covers the shift paths into the chain heads.
-set_max_delay 5000 -from [get_ports {scan_in[*]}]
+# Chain 0's input reaches only reg_clk flops, which sign-off times at the 10 ns register clock in every mode. Under
+# the flow's constraints the timer read it against a 1 ns bound instead (-581.5 ps at global route in dc-05, cause
+# not found), so here it keeps the test period as its bound, and its hold check.
+set_max_delay 5000 -from [get_ports {scan_in[0]}]

@@ -13,11 +13,11 @@ set_case_analysis 0 [get_ports scan_enable]
 
 source constraints/drift_compensator_interface.sdc
 
+
 # SCAN INPUTS
-# With scan_enable and scan_mode held low every scan flop takes D, and the partitions' own scan flops likewise, so no
-# scan input can change a register, a memory or an output in this mode. The proof runs on the final netlists of both
-# levels (make scan-func-proof-drift_compensator). The scan inputs are timed in shift mode at the 5 ns test period;
-# here they keep that period as a bound, so that the chain heads' scan pins and the partitions' scan inputs stay
-# constrained, and no hold check.
-set_max_delay 5000 -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# With scan_enable and scan_mode low every scan flop takes D, the partitions' too, so no scan input is read in this
+# mode (make scan-func-proof-drift_compensator proves it on both levels' final netlists). They keep their port budget
+# and their hold check, but get a second cycle for setup: from the north edge to the south partitions' scan pins the
+# buffered route alone takes about the whole cycle that the 550 ps budget leaves.
+set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
+set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]

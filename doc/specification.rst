@@ -409,10 +409,12 @@ partition's 1,613 flops.
 
 In func mode the scan inputs reach no register, because every scan flop takes D while ``scan_enable`` is low. The
 partition's func constraints therefore bound its scan inputs by the 5 ns test period, without a hold check; a proof on the final netlist shows that no register's next state
-depends on ``scan_in`` with the test controls low. The top's func constraints bound its scan inputs the same way,
-with the proof on both levels' final netlists (the partitions as boxes whose scan inputs their own proof covers):
-timed at the full clock rate, a top scan input must cross the die to a south partition's scan input within its
-550 ps budget, which run dc-05 missed by 171 ps at SS for a path that func mode never uses.
+depends on ``scan_in`` with the test controls low. The top's limits allow no maximum delay above 1 ns, so its func
+constraints keep the scan inputs' 550 ps budget and hold check and give them a second cycle for setup instead, with
+the same proof on both levels' final netlists (the partitions as boxes whose scan inputs their own proof covers). At
+the full rate, a scan input on the north edge must reach a south partition's scan pin in the 450 ps that the budget
+leaves: run dc-05 missed that by 171 ps at SS, and with repeaters every 120 um (run dc-07) the ECO's own estimate still
+read 24 ps short.
 
 ``scan_enable`` is held by case analysis in every mode that sign-off times, so no check reads its path; flat timing
 measures it against the partitions' budget. Each partition counts it from 40% of the test period outside (2,000 ps

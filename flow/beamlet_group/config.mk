@@ -87,3 +87,5 @@ export ECO_HOLD_MARGIN = 10
 export ECO_PORT_SKEW = 50
 export ECO_PORT_SKEW_MARGIN = 10
 export ECO_PORT_MOVE_DISTANCE = 45
+# Nets longer than this get repeaters in the ECO: at SS a BUFx16f's 164 um net reached 387 ps of slew against 320.
+export ECO_MAX_WIRE_LENGTH = 120

@@ -69,15 +69,24 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-if {$electrical > 0} {
-    repair_design -slew_margin 5 -cap_margin 5
+# Long two-pin nets get repeaters by length: the repair's own wire estimate missed one of 164 um whose routed slew was
+# 387 ps (dc-06), on the scan input path that also missed setup.
+if {$electrical > 0 || $setup_worst < 0} {
+    set design_args {}
+    append_env_var design_args ECO_MAX_WIRE_LENGTH -max_wire_length 1
+    repair_design -slew_margin 5 -cap_margin 5 {*}$design_args
 }
 if {$setup_worst < 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-if {$hold_worst < 0} {
+# Repeaters and resizing move hold too, so it is read again after them.
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_worst < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+utl::info FLW 980 [format "ECO: after repair, setup %.1f ps, hold %.1f ps (the repair's own parasitics)." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
 # Only new and resized cells move: the others are locked while the new ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
