@@ -196,8 +196,9 @@ specification (section Floorplan, Partition port budget). All budgets count from
 partition's registers. A negative minimum delay (stream input -20 ps, estimate outputs -120 ps, pixel outputs -50
 ps, configuration inputs -30 ps) is held by the partition; a positive one (``pix_ready`` 30 ps, ``est_ready`` 10 ps,
 ``cfg_rdata`` and ``cfg_done`` 40 ps, ``scan_out`` 20 ps) is a promise of the top, which flat timing checks.
-``scan_enable`` keeps 60% of the period inside. In func mode the scan inputs are false paths, because every scan
-flop takes D while ``scan_enable`` is low; a proof on the final netlist backs the exception. The same set holds for
+``scan_enable`` keeps 60% of the period inside. In func mode the scan inputs are bounded by the test
+period without a hold check, because every scan flop takes D while ``scan_enable`` is low; a proof on the final
+netlist backs the exception. The same set holds for
 all four copies.
 
 The SDCs must be read from a folder in which ``constraints/`` holds them (the repository or ``build/handoff``),
@@ -285,20 +286,16 @@ Open items
 
 The sign-off misses among them stand in ``signoff/pending`` with their figures, and all are in the README's status.
 
-- Partition hold at its input registers (``stream_data``, from ``in_data`` and ``scan_in``): -38.3 ps at SS, -31.5
-  ps at TT and -29.6 ps at FF, 111 endpoints at FF (bg-05). The repair is an ECO on the routed database. Tried once
-  on bg-04's database, it took hold from -84.8 to -14.1 ps on the flow's parasitics, but its detailed route still
-  had 1,185 markers after 54 minutes and was stopped.
-- Partition clock slew: 66.8 ps at TT against 60 ps on 1 of 12,901 clock pins (bg-05).
-- Top hold: -21.9 ps at SS, -11.5 ps at TT and -10.5 ps at FF on the top's scan inputs, and -5.6 ps at FF into
-  ``u_group0``'s configuration input (dc-04).
-- Top slew: one pin at 321.6 ps against 320 ps at SS (dc-04).
-- The top's ``levels`` check waits for a partition sign-off run that passes (dc-04).
-- Flat timing: boundary hold down to -17.6 ps at FF, and -88.5 ps of setup at SS on the south copies' scan inputs in
-  func mode (ft-02). The partition budget has not been revised from it yet.
-- Size: 59,532 cells per partition (bg-05) and 31,626 at the top (dc-04), about twice the estimates, with the die
+- The top's sign-off after its ECO stage: see the README's status (run dc-07). The top was not rebuilt by one
+  ``make signoff`` from a clean checkout after the ECO stage took its present form, and the figures above are those
+  of bg-05 and dc-04 unless a run is named.
+- Top hold buffers: about 4,500 from the tree stage (dc-05) and 599 from the ECO (dc-06, dc-07), from the 5% derates
+  on an insertion delay of about 600 ps at SS that launch and capture do not share. A faster clock trunk lowered the
+  insertion by 38 ps but not the count (ct-01).
+- In func mode the top's scan inputs get a second cycle for setup (they are not read there); the route from the
+  north edge to a south partition's scan pin takes about the whole cycle that their 550 ps budget leaves (dc-07).
+- ``u_group0``'s ``cfg_*`` output minimum is 38.6 ps at FF against the top's 40 ps promise (ft-05); the flat hold
+  check on those paths is met.
+- Size: 61,195 cells per partition (bg-06) and 32,604 at the top (dc-07), about twice the estimates, with the die
   grown to the outline that the specification gives.
-- The top's chain 0 mixes ``reg_clk`` and ``clk`` flops without lockup latches (see Scan).
-- The clean-checkout run did not run uninterrupted. The partition (bg-05) was built at one commit and the top
-  (dc-04) at the next, which changed only the top's SDC and the grouping of the make targets.
 - The memories are abstracts, and the top has no LEF or Liberty view (see Views).

@@ -13,12 +13,14 @@ bg-02    beamlet_group      detailed placement        -83.7  -8,977  -9.2   not 
 dc-01    drift_compensator  detailed placement        0      0       -4.5   not run  --    --
 bg-03    beamlet_group      detailed placement        -19.2  -488    -7.0   not run  --    8,856
 dc-02    drift_compensator  detailed placement        0      0       -4.7   not run  --    4,208
-bg-04    beamlet_group      GDS and sign-off          -19.9  -533   -84.8  0        4     9,553
+bg-04    beamlet_group      GDS and sign-off          -19.9  -533    -84.8  0        4     9,553
 dc-03    drift_compensator  GDS and sign-off          0      0       -33.5  0        0     4,979
 bg-05    beamlet_group      GDS and sign-off          0      0       -29.6  0        0     9,482
 dc-04    drift_compensator  GDS and sign-off          0      0       -10.5  0        0     4,592
 bg-06    beamlet_group      GDS and sign-off (PASS)   0      0       +4.4   0        0     9,614
 dc-05    drift_compensator  GDS and sign-off (part)   -171.3 --      -71.0  0        0     4,611
+dc-06    drift_compensator  ECO and sign-off          0      0       +4.0   --       0     4,647
+dc-07    drift_compensator  ECO and sign-off          0      0       +3.6   --       0     4,673
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
 Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
@@ -29,12 +31,15 @@ The partition at 9 lags (bg-01, bg-02) and 7 lags (bg-03, bg-04, bg-05) and the 
 recorded in the files of the same names; bg-05 and dc-04 are the run of ``make signoff`` from a clean checkout. bg-06 is the partition on the rebudgeted
 ports, built stage by stage from bg-05's placement, and the first level to give SIGNOFF PASS. dc-05 is the top on
 bg-06's views, signed off without its RTL checks and DRC deck for time (its record lists them). ft-04 is the flat
-timing of bg-06 and dc-05.
+timing of bg-06 and dc-05. dc-06 is the ECO stage on dc-05's routed database; its setup was met under a 5 ns bound
+on the scan inputs that the top's limits do not allow. dc-07 is a second ECO round on dc-06, with repeaters by length
+and two setup cycles for the scan inputs in func mode, and ft-05 its flat timing. ct-01 records three trials of a
+faster top clock trunk, judged at global route and not merged.
 ft-01 is the flat timing of bg-04 and dc-03 and ft-02 that of bg-05 and dc-04, with their tables in ``flat/ft-01``
 and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ft-03 times ft-02's databases again with every endpoint
 of shift mode timed and measures the port budgets (``flat/ft-03``). vw-01 compares the partition's timing views with
 flat timing. ``signoff.csv`` holds the figures that the sign-off command recorded
-(``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02 and the routed layouts of bg-05 and dc-04:
+(``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02 and the routed layouts of bg-06 and dc-07:
 the ``*_routed.png`` pictures are the flow's own final routing images, the ``*_cells.png`` ones come from
 ``scripts/layout_picture.py``.
 

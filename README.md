@@ -5,16 +5,16 @@ inspector and assembles the corrected lines into mosaic rows. It is built in ASA
 hardened partition `beamlet_group` (eight beamlets, six 256 x 64 memories) placed four times, and the top
 `drift_compensator` with the row buffer (four 256 x 256 memories), the mosaic assembler and the register block.
 
-![routed partition](runs/pictures/beamlet_group_routed.png)
+<img src="runs/pictures/drift_compensator_routed_cells.png" alt="routed top" width="300">
 
-Routed partition (run bg-06): the six memories in two mirrored columns on the west side, logic toward the
-spine-facing east edge, pins on that edge.
+Routed top (run dc-07): the four partitions (blue) at the corners, the row buffer's four memories (orange) on the
+spine, the top's logic around them.
 
-**The design is not signed off.** The partition gives SIGNOFF PASS (run bg-06, on the rebudgeted port constraints,
-built stage by stage from the working tree, not yet by one `make signoff` from a clean checkout). The top, rebuilt
-on bg-06's views (dc-05), passes `levels` and every boundary path to the partitions, but misses setup and hold on
-its own scan inputs (-171.3 ps and -104.1 ps at SS), the port-register skew on one register (52.9 ps against 50) and
-the slew limit on 40 pins of the row buffer; its sign-off ran without its RTL checks and DRC deck. What fails is
+**The design is not signed off.** The partition gives SIGNOFF PASS (run bg-06). The top, rebuilt on bg-06's views
+and repaired by two ECO rounds on its routed database (dc-06, dc-07), gives SIGNOFF FAIL on one item: the port-register skew is 50.3 ps against 50 ps on one scan chain head
+(28 checks pass, DRC and LVS among them). Neither level has yet
+been built by one `make signoff` from a clean checkout: bg-06 was built stage by stage from an earlier clean run's
+placement, and dc-07 is dc-05's routed database after the ECO stage of the current scripts. What stays open is
 listed in `signoff/pending` with its figure and cause, and summarised below.
 
 ## Targets and results
@@ -23,23 +23,23 @@ Figures name the run that made them (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +14.6 ps (met in every mode and corner); top -171.3 ps at SS in func, on its scan inputs into the south partitions (16 endpoints), met elsewhere; flat: every partition boundary met | bg-06, dc-05, ft-04 |
-| hold at FF, TT, SS | slack >= 0 | partition +4.4 / +13.7 / +21.1 ps; top -71.0 / -82.2 / -104.1 ps, 22 endpoints at FF, all on its scan inputs into its own chain heads; flat: every partition boundary met | bg-06, dc-05, ft-04 |
-| clock slew at TT | at most 60 ps | partition 44.0 ps; top 33.9 ps | bg-06, dc-05 |
-| port-register skew | within 50 ps of the mean | partition 20.2 ps at SS; top 52.9 ps on 1 of 356 | bg-06, dc-05 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +14.6 ps; top +23.3 ps (met in every mode and corner; the top's scan inputs take two cycles in func mode, where they are not read); flat: +15.9 ps | bg-06, dc-07, ft-05 |
+| hold at FF, TT, SS | slack >= 0 | partition +4.4 / +13.7 / +21.1 ps; top +3.6 / +16.1 / +24.6 ps; flat: +3.6 ps at FF | bg-06, dc-07, ft-05 |
+| clock slew at TT | at most 60 ps | partition 44.0 ps; top 40.1 ps | bg-06, dc-07 |
+| port-register skew | within 50 ps of the mean | partition 20.2 ps at SS; top 50.3 ps at SS on 1 of 356 (dc-06: 39.5 ps, before the scan inputs were timed in func mode) | bg-06, dc-07 |
 | partition outline and utilization | 2:1, 53% at the start | 2.000, 55.8% after routing (111.24 x 224.64 um core) | bg-06 |
-| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-05 |
-| SLVT share | at most 32% per level | partition 5.5%, top 17.0% | bg-06, dc-05 |
-| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-06, dc-05 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.45%; top 1.61% (from the bump sources) | bg-06, dc-05 |
-| power at TT, workload | -- | partition 57.4 mW; top 284.2 mW, the four partitions and the row buffer's memories included | bg-06, dc-05 |
+| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-07 |
+| SLVT share | at most 32% per level | partition 5.5%, top 16.6% | bg-06, dc-07 |
+| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-06, dc-07 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.45%; top 1.61% (from the bump sources) | bg-06, dc-07 |
+| power at TT, workload | -- | partition 57.4 mW; top 284.2 mW, the four partitions and the row buffer's memories included | bg-06, dc-07 |
 | eight updates after a line | at most 128 cycles | 81 cycles | partition bench, workload |
 | partition line time | at most 4,224 cycles | 4,102 cycles | partition bench, workload |
 | mosaic row time | at most 4,224 cycles | 2,063 cycles | top bench, workload |
 | cells per partition | about 26,000 (ceiling 52,000) | 61,195 routed (51,988 without buffers) | bg-06 |
-| cells at the top | about 15,000 (ceiling 30,000) | 31,762 routed (22,462 without buffers and ties; about 4,500 hold buffers) | dc-05 |
+| cells at the top | about 15,000 (ceiling 30,000) | 32,604 routed (22,462 without buffers and ties; about 4,500 hold buffers from the tree stage; the ECO added 599 hold buffers and 243 repeaters) | dc-07 |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | `make bench` |
-| flat timing, per partition port group | -- | every endpoint timed in every mode; inside each copy hold +4.4 ps at FF and setup +15.9 ps at SS; every boundary group met at FF (ft-03: down to -17.6 ps) | ft-04 |
+| flat timing, per partition port group | -- | every endpoint timed in every mode and met: setup +15.9 ps at SS, hold +3.6 ps at FF; every copy within its partition budget but `u_group0`'s `cfg_*` output minimum (38.6 ps against the top's 40 ps promise) | ft-05 |
 
 ## Status
 
@@ -48,34 +48,41 @@ The RTL is frozen (specification, section RTL freeze): no RTL change has been ma
 Closed: the specification, interface and review table; the reference model (73 tests); both benches pass every run
 on the RTL, with coverage and mutants above their bars; the four-state reset simulation; the scan shift simulation
 of all 8 partition chains and all 40 top chains; the partition's sign-off (bg-06, SIGNOFF PASS) on the port budget
-set again from flat timing (specification, Partition port budget); the partition's timing views, which now read every
-boundary path within 2.5 ps of flat timing (vw-01); flat timing of every endpoint in every mode (ft-03); the top's
-scan chains split by clock (chain 0 holds the 87 `reg_clk` flops), with no lockup latch needed; the project's
-floorplan and size checks on the routed databases.
+set again from flat timing (specification, Partition port budget); the partition's timing views, which read every
+boundary path within 2.5 ps of flat timing (vw-01); flat timing of every endpoint in every mode, met in ft-05; the
+top's scan chains split by clock (chain 0 holds the 87 `reg_clk` flops), with no lockup latch needed; the top's
+setup, hold, port-register skew and slew after the ECO stage (dc-06, dc-07); the project's floorplan and size
+checks on the routed databases.
 
-Open (each with its row in `signoff/pending`):
-- Top (dc-05): setup -171.3 ps at SS in func mode from the top's scan inputs into the south partitions' scan inputs,
-  hold -104.1 ps at SS and -71.0 ps at FF from the top's scan inputs into its own chain heads, 52.9 ps of port
-  skew on one register, and 40 row-buffer pins over the 320 ps slew limit (up to 407.4 ps). Their causes were not
-  read in this pass. The ECO stage was stopped on dc-05 for time. Under the flow's own constraints, dc-05's tree
-  stage and global route also read -581.5 ps from `scan_in[0]` to the `reg_clk` chain head under a 1 ns bound whose
-  origin was not found; sign-off's modes do not show that path. The top's root balancing overshot by one delay
-  buffer (646.5 ps against 616.4 ps possible), because its window is narrower than the buffer's 24 ps step.
-- Flat timing (ft-04) shows the same top scan-input misses; every partition boundary meets setup and hold.
-- The top carries about 4,500 hold buffers (dc-05; 5,282 in dc-04). They come from the 5% derates on
-  clock paths that launch and capture do not share: an input's budget counts from the reference register's whole
-  insertion delay (about 645 ps at SS), with no reconvergence credit, so every detector input needs about 10% of it
-  in delay, and the pipelines' two register stages stand together at the south edge, so a clock advanced on the
-  first stage would move the same delay to the second. A shorter tree (the partition's 334 ps and the spine's 256 ps
-  to the north partitions) is the lever; it has not been tried.
+Open (each with its row in `signoff/pending`, where sign-off judges it):
+- Top (dc-07): the port-register skew is 50.3 ps at SS against 50 ps on `u_pipeline3/cfg_wdata_1[18]`, a scan
+  chain head that became a port register when the scan inputs were timed in func mode. The ECO moves port
+  registers more than 40 ps off the mean, but its own search found only 128 of the 356 port registers that
+  sign-off counts, and not this one.
+- The top carries about 4,500 hold buffers from its tree stage (dc-05), and its ECO added 599 more (dc-06, dc-07).
+  They come from the 5% derates on clock paths that launch and capture do not share: an input's budget counts from
+  the reference register's early arrival, and the capturing register's late arrival is about 10% of the whole
+  insertion delay (about 600 ps at SS) later, with no reconvergence credit. Three trials of a faster clock trunk
+  (ct-01) lowered the insertion by 38 ps but not the count.
+- The top's scan inputs get a second cycle for setup in func mode, where the scan proof shows that they are not
+  read: from the north edge to a south partition's scan pin the route takes about the whole cycle that their 550 ps
+  budget leaves (dc-07). The partition bounds its own scan inputs by the test period instead, which its limits
+  allow.
+- `u_group0`'s `cfg_*` output minimum is 38.6 ps at FF against the 40 ps that the top promises the partition
+  (ft-05); the flat hold check on those paths is met with 48.5 ps.
 - Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-06, dc-05). The die grew from the plan's
   310 x 388 um to 376 x 470 um with them.
 - Surviving mutants, each examined: `u_correlator.add_valid`'s reset constant, which changes no output (the
   estimator ignores the stray score and every accumulator reloads at a line's first term);
   `u_estimator.pending_first` and `pending_valid`, reachable only with line starts closer than the specification
   allows; `u_mosaic_assembler.head_load`, which changes a value in the one cycle in which nothing reads it.
-- The ECO stage (`flow/common/eco.tcl`) now runs in every layout and keeps a database with nothing to repair, as it
-  did for bg-06; its repair path has not been run since its one stopped try on bg-04.
+- The ECO stage (`flow/common/eco.tcl`) routes every net again on its old guides, because routing only the changed
+  nets stopped with DRT-1231 on a net that it had not touched (dc-06). That costs about 50 to 60 minutes of routing
+  at the top. Its repair path has run only on dc-05's and dc-06's routed databases, not as part of a whole
+  `make signoff`.
+- The ECO times the extracted layout with the same mean clock arrival as sign-off, but the tree stage's estimate
+  does not: the top's registers stood at 646.5 ps there and at 598.3 ps in sign-off (dc-05), so the tree stage
+  leaves hold and port-skew misses that only the ECO mends.
 - The 13-lag partition runs only the estimator case (`make bench-lags13`), on a copy of the RTL with that default,
   because the sign-off bench may not override parameters.
 
