@@ -46,7 +46,8 @@ Setup, hold, slew, crossings, constraints, DRC and LVS pass. The one failure is 
 scan chain head, 0.3 ps over: with the scan inputs timed in func mode (two setup cycles), their chain heads count as
 port registers again (356 against dc-06's 349). The ECO's port register search (``eco_port_clocks.tcl``) found 128
 port registers, not the 356 that sign-off counts, so it did not move this one, which stood 48.3 ps off the mean in
-dc-05 already. The row is listed in ``signoff/pending`` after the run; the search is the next fix.
+dc-05 already. The row is listed in ``signoff/pending`` after the run, and a run of the clocks check alone
+(``--only clocks``, not recorded) then read ``OPEN  clocks  23 of 24 items passed``. The search is the next fix.
 
 =============================== ========================== ==========================
 Figure                          dc-06                      dc-07
