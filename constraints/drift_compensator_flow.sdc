@@ -25,3 +25,11 @@ set_false_path -hold -from [get_ports {scan_enable scan_mode}]
 # the flow's constraints the timer read it against a 1 ns bound instead (-581.5 ps at global route in dc-05, cause
 # not found), so here it keeps the test period as its bound, and its hold check.
 set_max_delay 5000 -from [get_ports {scan_in[0]}]
+# The other scan inputs reach only the scan flops' SI pins, which are read only in shift mode, at the 5 ns test
+# period. Functional mode gives them a second cycle for setup (make scan-func-proof-drift_compensator proves on both
+# levels' final netlists that no scan input is read there), and capture mode runs at the test period. The flow gives
+# them the same second cycle and keeps their hold check, so that placement, the tree stage and the ECO no longer
+# repair them against one core cycle, which no sign-off mode asks for. scan_in[0] keeps its bound above, which
+# takes precedence over the multicycle.
+set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
+set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
