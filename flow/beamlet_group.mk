@@ -49,11 +49,16 @@ beamlet_group-gds:
 	$(BEAMLET_GROUP_ORFS) do-gds
 
 # ECO on the routed database: repair of what routing left (flow/common/eco.tcl), a new 6_1_fill.odb, and the final
-# report and GDS made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb.
+# report made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb. Then the
+# threshold-voltage ECO (flow/common/eco_vt.tcl) reads the final report's extraction; where it swaps cells it writes
+# 6_1_fill.odb again (no wire changes), and the final report is made once more. The GDS comes last.
 beamlet_group-eco:
 	cp $(BEAMLET_GROUP_RESULTS)/6_1_fill.odb $(BEAMLET_GROUP_RESULTS)/6_1_fill_routed.odb
 	$(BEAMLET_GROUP_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(BEAMLET_GROUP_ORFS) do-6_report do-gds
+	$(BEAMLET_GROUP_ORFS) do-6_report
+	$(BEAMLET_GROUP_ORFS) run RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
+	if [ $(BEAMLET_GROUP_RESULTS)/6_1_fill.odb -nt $(BEAMLET_GROUP_RESULTS)/6_final.odb ]; then $(BEAMLET_GROUP_ORFS) do-6_report; fi
+	$(BEAMLET_GROUP_ORFS) do-gds
 
 # Every stage after placement, in order. The ECO stage makes the final report and the GDS.
 beamlet_group-layout:

@@ -53,11 +53,16 @@ drift_compensator-gds:
 	$(DRIFT_COMPENSATOR_ORFS) do-gds
 
 # ECO on the routed database: repair of what routing left (flow/common/eco.tcl), a new 6_1_fill.odb, and the final
-# report and GDS made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb.
+# report made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb. Then the
+# threshold-voltage ECO (flow/common/eco_vt.tcl) reads the final report's extraction; where it swaps cells it writes
+# 6_1_fill.odb again (no wire changes), and the final report is made once more. The GDS comes last.
 drift_compensator-eco:
 	cp $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill.odb $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill_routed.odb
 	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(DRIFT_COMPENSATOR_ORFS) do-6_report do-gds
+	$(DRIFT_COMPENSATOR_ORFS) do-6_report
+	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
+	if [ $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill.odb -nt $(DRIFT_COMPENSATOR_RESULTS)/6_final.odb ]; then $(DRIFT_COMPENSATOR_ORFS) do-6_report; fi
+	$(DRIFT_COMPENSATOR_ORFS) do-gds
 
 drift_compensator-layout:
 	$(MAKE) --no-print-directory drift_compensator-cts

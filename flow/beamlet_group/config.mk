@@ -84,6 +84,14 @@ export ECO_HOLD_MARGIN = 10
 # Setup is repaired to 10 ps as well: repaired to 0 ps, the partition's worst path (+1.9 ps on the repair's own
 # parasitics) read -3.8 ps at sign-off once every net was routed again (run bg-07, release 1.0).
 export ECO_SETUP_MARGIN = 10
+# A margin does not cover a path that the repair misjudges: with 10 ps, a pin swap put the partition's worst path at
+# +18.0 ps on the repair's estimated wires, and it read -3.7 ps once routed and extracted (bg-08).
+# The threshold-voltage ECO then times the extracted result as sign-off does (on bg-07's worst path the flow's final
+# report and sign-off agreed within 0.01 ps). Cells on paths with less than 3 ps of setup take their SLVT twins,
+# whose pin capacitances it times; no wire changes. A swap may not bring a hold path below the ECO's 10 ps (or below
+# its slack before the swap, where that was less).
+export ECO_VT_SETUP_MARGIN = 3
+export ECO_VT_HOLD_MARGIN = 10
 # Sign-off holds the registers on port paths within 5% of the period (50 ps) of the mean clock arrival. The ECO moves
 # one that routing left more than 40 ps off to a leaf net of its branch within 45 um whose registers arrive nearer
 # (in dc-05 the nearest such leaf of the top's register tree stood 30 to 45 um from the two that were off).
