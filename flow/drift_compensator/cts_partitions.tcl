@@ -140,6 +140,11 @@ set channel [open $insertion_file]
 set insertion [string trim [read $channel]]
 close $channel
 set spine_input [[$block findInst partition_clock_spine_0] findITerm A]
+# A delay buffer moves either side by about 24 ps at SS, so a difference between 8 ps and one step may not be split:
+# the loop stops once a step has carried the later side past the other. Without that stop, bg-08's views left the top
+# 10 ps late after one step, the next step made the partitions 16 ps late, and the two sides took turns until the
+# round limit, 200 ps of insertion later (dc-09: both at about 820 ps, against 613 and 620 ps in dc-08).
+set later_side ""
 for {set round 0} {$round < 24} {incr round} {
     set latest [tcl::mathfunc::max {*}[lmap name $pin_names {::slow_arrival $name}]]
     set target [expr {$latest + $insertion}]
@@ -149,6 +154,13 @@ for {set round 0} {$round < 24} {incr round} {
     if {abs($mean - $target) <= 8} {
         break
     }
+    set side [expr {$mean < $target ? "partitions" : "top"}]
+    if {$later_side ne "" && $side ne $later_side} {
+        utl::info FLW 969 [format "Top and partition registers within one delay step (%.1f ps); balancing stops." \
+            [expr {$mean - $target}]]
+        break
+    }
+    set later_side $side
     if {abs($mean - $target) > 400} {
         utl::error FLW 967 "The top's registers and the partitions' differ by more than 400 ps; check the views."
     }
