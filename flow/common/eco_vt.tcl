@@ -53,7 +53,7 @@ set swapped {}
 set tried {}
 for {set round 1} {$round <= 20} {incr round} {
     set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                       -slack_max [sta::time_ui_sta $setup_margin]]
+                       -slack_max $setup_margin]
     if {[llength $path_ends] == 0} {
         break
     }
