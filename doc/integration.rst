@@ -289,16 +289,18 @@ Open items
 
 The sign-off misses among them stand in ``signoff/pending`` with their figures, and all are in the README's status.
 
-- The partition misses setup by 3.8 ps at SS on one internal path, in the estimator's divider (bg-07): the ECO
-  repairs setup to 0 ps, and routing every net again cost 5.7 ps. The partition's sign-off is therefore OPEN, and
-  the top's, whose own checks all pass (dc-08), is OPEN only through its ``levels`` check. No boundary path is
+- The partition misses setup by 3.7 ps at SS on one internal path, in the estimator's divider (bg-08; bg-07 read
+  -3.8 ps): the ECO's repair misjudged it on estimated wires. Its sign-off is therefore OPEN. No boundary path is
   affected.
-- Top hold buffers: 5,616 from the tree stage and 98 from the ECO (dc-08), from the 5% derates on an insertion delay
-  of about 570 ps at SS that launch and capture do not share. A faster clock trunk lowered the insertion by 38 ps but
-  not the count (ct-01).
+- The top of the latest run (dc-09) fails setup by 185.4 ps on the bound of ``rst_n`` and the slew limit by up to
+  8.9 ps on 17 row-buffer pins at FF: its tree stage left about 200 ps more insertion delay than dc-08, whose top
+  passed every own check. The cause and the fix written after the run are in the record bg-08-dc-09.
+- Top hold buffers: 6,121 from the tree stage and 108 from the ECO (dc-09; 5,616 and 98 in dc-08), from the 5%
+  derates on an insertion delay that launch and capture do not share. A faster clock trunk lowered the insertion
+  by 38 ps but not the count (ct-01).
 - In func mode the top's scan inputs get a second cycle for setup (they are not read there); the route from the
   north edge to a south partition's scan pin takes about the whole cycle that their 550 ps budget leaves (dc-07,
-  dc-08).
-- Size: 60,248 cells per partition (bg-07) and 32,603 at the top (dc-08), about twice the estimates, with the die
-  grown to the outline that the specification gives.
+  dc-08). The flow's SDC gives them the same cycle.
+- Size: 51,964 cells per partition without buffers (bg-08) and 33,202 at the top (dc-09), about twice the
+  estimates, with the die grown to the outline that the specification gives.
 - The memories are abstracts, and the top has no LEF or Liberty view (see Views).
