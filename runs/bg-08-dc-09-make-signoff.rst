@@ -188,6 +188,10 @@ The project's other checks in ``signoff-checks``:
   ``8b32cc2134f44a9e00575cf77c55a11d45af9d953143f4cbae3636486d9e7773``. It is no release: the tree was not clean and
   the top fails sign-off. Release 1.0 (bg-07, dc-08) stays the release.
 
+After the run the top's misses were added to ``signoff/pending`` with their causes (commit 21565fe), and
+``signoff run signoff/drift_compensator.toml --only slack,electrical -j 3`` with its own ``--out``, from a checkout of
+that commit on this build folder, read both as OPEN, each miss matched by its row (not recorded).
+
 ``make signoff`` ended with ``signoff: 1 steps failed`` (the top's sign-off) and exit status 2, at 16:57, 5 h 15 min
 after it began.
 
