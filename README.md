@@ -14,7 +14,8 @@ spine, the top's logic around them.
 dc-09 and ft-07, uninterrupted), built both levels to GDS and ran every check. The partition gives SIGNOFF OPEN:
 one internal setup path misses by 3.7 ps at SS (1 of 26,359 endpoints, listed in `signoff/pending`), and every
 other check passes. The top gives SIGNOFF FAIL: setup misses by 185 ps on the bound of the reset input `rst_n`, and
-17 row-buffer pins are up to 8.9 ps over the slew limit at FF; `levels` is open through the partition. Both top
+17 row-buffer pins are up to 8.9 ps over the slew limit at FF; `levels` is open through the partition. Both
+misses were listed in `signoff/pending` after the run. Both top
 failures follow from a fault of the top's clock tree stage that this run exposed: its root balancing alternated
 between the top and the partitions and added about 200 ps of insertion delay (record bg-08-dc-09). The fixes are
 written and tested on scratch copies of this run's databases, but not yet in a routed run: the balancing stops once
