@@ -47,7 +47,7 @@ set setup_margin $::env(ECO_VT_SETUP_MARGIN)
 set hold_margin $::env(ECO_VT_HOLD_MARGIN)
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 970 [format "VT ECO: setup %.1f ps, hold %.1f ps on the extracted ECO result." $setup_worst $hold_worst]
+utl::info FLW 904 [format "VT ECO: setup %.1f ps, hold %.1f ps on the extracted ECO result." $setup_worst $hold_worst]
 
 set swapped {}
 set tried {}
@@ -86,7 +86,7 @@ for {set round 1} {$round <= 20} {incr round} {
         set hold_after [eco_vt_worst_hold $inst $sta_inst]
         if {$hold_after < $hold_margin && $hold_after < $hold_before} {
             $inst swapMaster $old
-            utl::info FLW 971 [format "VT ECO: %s kept as %s (hold %.1f ps with %s)." $name [$old getName] \
+            utl::info FLW 905 [format "VT ECO: %s kept as %s (hold %.1f ps with %s)." $name [$old getName] \
                                    $hold_after [$twin getName]]
             continue
         }
@@ -94,7 +94,7 @@ for {set round 1} {$round <= 20} {incr round} {
         incr changes
     }
     set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    utl::info FLW 972 [format "VT ECO: round %d, %d cells to SLVT, setup %.1f ps." $round $changes $setup_now]
+    utl::info FLW 906 [format "VT ECO: round %d, %d cells to SLVT, setup %.1f ps." $round $changes $setup_now]
     if {$changes == 0} {
         break
     }
@@ -102,10 +102,10 @@ for {set round 1} {$round <= 20} {incr round} {
 
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 973 [format "VT ECO: %d cells to SLVT; setup %.1f ps, hold %.1f ps (extracted wires, unchanged)." \
+utl::info FLW 907 [format "VT ECO: %d cells to SLVT; setup %.1f ps, hold %.1f ps (extracted wires, unchanged)." \
                        [dict size $swapped] $setup_after $hold_after]
 dict for {name masters} $swapped {
-    utl::info FLW 974 "VT ECO: $name [lindex $masters 0] -> [lindex $masters 1]"
+    utl::info FLW 908 "VT ECO: $name [lindex $masters 0] -> [lindex $masters 1]"
 }
 if {[dict size $swapped] > 0} {
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}
