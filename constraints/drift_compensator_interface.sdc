@@ -98,8 +98,18 @@ if {$sdc_mode in {shift capture}} {
 } else {
     # The resets are asynchronous and reach only the first stage of their reset synchronizer. The zero input delay
     # only gives the timer a clocked start, and the path is bounded by its maximum delay instead of a budget.
-    set_input_delay {*}$core_outside 0 [get_ports rst_n]
-    set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
+    # In func mode the start is the clock's source edge, with no reference register: -ignore_clock_latency leaves out
+    # the capturing register's clock latency but not a reference register's arrival, so counted from the mean
+    # arrival the bound would shrink by the whole insertion delay (run dc-09: 776 ps of a 1000 ps bound). The bound
+    # is then the delay from the pin to the first stage alone. The flow keeps the mean arrival, because it times the
+    # resets' hold for the test modes' reset bypass from there.
+    if {$sdc_mode eq "func"} {
+        set_input_delay -clock clk 0 [get_ports rst_n]
+        set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+    } else {
+        set_input_delay {*}$core_outside 0 [get_ports rst_n]
+        set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
+    }
     # rst_n is bounded from the pin to its synchronizer's first stage, whose hold is not checked in functional mode.
     # The flow leaves scan_mode free, so it also sees the reset bypass from the pins to every register, which only
     # the test modes use, at the 5 ns test period: there the bound is that period.
