@@ -44,7 +44,7 @@ global_route -start_incremental
 if {$electrical > 0 || $setup_worst < 0} {
     set design_args {}
     append_env_var design_args ECO_MAX_WIRE_LENGTH -max_wire_length 1
-    repair_design -slew_margin 5 -cap_margin 5 {*}$design_args
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5 {*}$design_args
 }
 # Setup is repaired to a margin, since routing every net again moves slack by a few ps.
 if {$setup_worst < 0} {

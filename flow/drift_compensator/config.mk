@@ -77,6 +77,9 @@ export PARTITION_INSERTION_SLOW = $(BEAMLET_GROUP_VIEWS)/beamlet_group_slow.inse
 
 # TIMING REPAIR AND ROUTING
 export HOLD_SLACK_MARGIN = 10
+# Slew is repaired to 15% under the limit. The flow's last repair reads global-route wires: a BUFx16f net of 69
+# loads in the row buffer that it held to 320 ps read 356 ps at FF on the extracted parasitics, 11% over (dc-09).
+export SLEW_MARGIN = 15
 # The tree stage's last hold buffers go only where the setup slack at the slow corner is at least this, in ps.
 export HOLD_LEFT_SETUP_FLOOR = 30
 
@@ -109,6 +112,9 @@ export ECO_PORT_MOVE_DISTANCE = 45
 # and the two resets, which enter through synchronizers under a bound that ignores clock latency. Without them the
 # search finds 439 registers on dc-07 (dry run), as many as sign-off counts there: 356 on clk and 83 on reg_clk.
 export ECO_PORT_HELD = scan_enable scan_mode rst_n reg_rst_n
+# The ECO's slew repair judges the nets it adds on its own wire estimate, which read the row buffer's net above 11%
+# short of its extracted slew: it repairs to 15% under the limit, as the flow does.
+export ECO_SLEW_MARGIN = 15
 # Nets longer than this get repeaters in the ECO: at SS a BUFx16f's 164 um net reached 387 ps of slew against 320.
 export ECO_MAX_WIRE_LENGTH = 120
 
