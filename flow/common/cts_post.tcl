@@ -140,6 +140,9 @@ if {[llength $::macro_clock_pins] > 0} {
     utl::error FLW 923 "Macro clock pins left unconnected: $::macro_clock_pins"
 }
 
+# REGISTERS ON TRUNK NETS
+source [file join [file dirname [info script]] cts_trunk_sinks.tcl]
+
 # SCAN CHAIN ORDER
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
