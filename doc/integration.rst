@@ -158,6 +158,8 @@ Resets and register port
 ``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and need no timing from the chip beyond their minimum
 lengths, which the specification gives (section Clocks, resets and modes). In func mode each is bounded to 1.0 ns
 from its pin to the first stage of its synchronizer (``set_max_delay -ignore_clock_latency``) and has no hold check.
+The bound counts from the clock's source edge, so that it holds the delay from the pin alone: counted from the mean
+clock arrival, as the data ports are, it lost the whole insertion delay (run dc-09: 776 ps of the 1.0 ns).
 In shift and capture, where ``scan_mode`` bypasses the synchronizers, both are timed as data with 2 ns outside the
 block. A partition's ``rst_n`` is a synchronous input, timed like its other inputs.
 
@@ -289,18 +291,16 @@ Open items
 
 The sign-off misses among them stand in ``signoff/pending`` with their figures, and all are in the README's status.
 
-- The partition misses setup by 3.7 ps at SS on one internal path, in the estimator's divider (bg-08; bg-07 read
-  -3.8 ps): the ECO's repair misjudged it on estimated wires. Its sign-off is therefore OPEN. No boundary path is
-  affected.
-- The top of the latest run (dc-09) fails setup by 185.4 ps on the bound of ``rst_n`` and the slew limit by up to
-  8.9 ps on 17 row-buffer pins at FF: its tree stage left about 200 ps more insertion delay than dc-08, whose top
-  passed every own check. The cause and the fix written after the run are in the record bg-08-dc-09.
-- Top hold buffers: 6,121 from the tree stage and 108 from the ECO (dc-09; 5,616 and 98 in dc-08), from the 5%
-  derates on an insertion delay that launch and capture do not share. A faster clock trunk lowered the insertion
-  by 38 ps but not the count (ct-01).
+- The top of the latest run (dc-10) fails the clock slew limit on one register, 184.4 ps at TT against 60 ps, left
+  by the tree builder on a level-5 net of the register tree; the tree stage now moves such registers to a leaf net
+  (not yet run to a routed database). Every other check of the top passes, and the partition (bg-09) gives SIGNOFF
+  PASS. The cause and the fix are in the record bg-09-dc-10.
+- Top hold buffers: 5,483 from the tree stage, 130 from global route and 98 from the ECO (dc-10; 6,121 and 108 in
+  dc-09; 5,616 and 98 in dc-08), from the 5% derates on an insertion delay that launch and capture do not share. A
+  faster clock trunk lowered the insertion by 38 ps but not the count (ct-01).
 - In func mode the top's scan inputs get a second cycle for setup (they are not read there); the route from the
   north edge to a south partition's scan pin takes about the whole cycle that their 550 ps budget leaves (dc-07,
   dc-08). The flow's SDC gives them the same cycle.
-- Size: 51,964 cells per partition without buffers (bg-08) and 33,202 at the top (dc-09), about twice the
+- Size: 51,964 cells per partition without buffers (bg-09) and 32,477 at the top (dc-10), about twice the
   estimates, with the die grown to the outline that the specification gives.
 - The memories are abstracts, and the top has no LEF or Liberty view (see Views).

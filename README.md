@@ -7,21 +7,17 @@ hardened partition `beamlet_group` (eight beamlets, six 256 x 64 memories) place
 
 <img src="runs/pictures/drift_compensator_routed_cells.png" alt="routed top" width="300">
 
-Routed top (run dc-09): the four partitions (blue) at the corners, the row buffer's four memories (orange) on the
+Routed top (run dc-10): the four partitions (blue) at the corners, the row buffer's four memories (orange) on the
 spine, the top's logic around them.
 
-**The design is not signed off.** The latest `make signoff`, from a clean checkout of commit 8b48e1d (runs bg-08,
-dc-09 and ft-07, uninterrupted), built both levels to GDS and ran every check. The partition gives SIGNOFF OPEN:
-one internal setup path misses by 3.7 ps at SS (1 of 26,359 endpoints, listed in `signoff/pending`), and every
-other check passes. The top gives SIGNOFF FAIL: setup misses by 185 ps on the bound of the reset input `rst_n`, and
-17 row-buffer pins are up to 8.9 ps over the slew limit at FF; `levels` is open through the partition. Both
-misses were listed in `signoff/pending` after the run. Both top
-failures follow from a fault of the top's clock tree stage that this run exposed: its root balancing alternated
-between the top and the partitions and added about 200 ps of insertion delay (record bg-08-dc-09). The fixes are
-written and tested on scratch copies of this run's databases, but not yet in a routed run: the balancing stops once
-it has crossed (commit 8fe4547), and a threshold-voltage ECO on the final extraction closes the partition's path
-(+12.8 ps; commits 9a4e2ae, 272318e). The run before (bg-07, dc-08, release 1.0) left the partition OPEN on the same
-path (-3.8 ps) and passed every one of the top's own checks.
+**The design is not signed off.** The latest `make signoff`, from a clean checkout of commit 46a186f (runs bg-09,
+dc-10 and ft-08, uninterrupted), built both levels to GDS and ran every check. The partition gives SIGNOFF PASS
+(28 passed). The top gives SIGNOFF FAIL on one item of 29: one register's clock pin reads 184.4 ps of slew at TT
+against 60 ps (`clocks`; 1 of 6,359 clock pins), because the tree builder left it on a level-5 net of the register
+tree and not on a leaf net. Every other check of the top passes, setup (+16.8 ps), hold (+7.5 ps at FF), data slew,
+port skew, DRC, LVS and `levels` among them. The miss is listed in `signoff/pending` after the run. Its fix, a tree
+stage step that moves such a register to the nearest leaf net below (commit 80c0813), moved that register alone on
+a copy of this run's tree-stage database; it has not run to a routed database yet.
 
 ## Targets and results
 
@@ -29,24 +25,24 @@ Figures name the run that made them (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition -3.7 ps on one internal path, 1 of 26,359 endpoints (listed); top -185.4 ps on the `rst_n` bound, 4 of 14,326 endpoints (FAIL; the top's scan inputs take two cycles in func mode, where they are not read); flat: -164.5 ps on the same `rst_n` bound; the partition path meets in every copy (+0.8 ps) | bg-08, dc-09, ft-07 |
-| hold at FF, TT, SS | slack >= 0 | partition +8.8 / +15.1 / +24.5 ps; top +4.8 / +12.9 / +21.4 ps; flat: +4.8 ps at FF | bg-08, dc-09, ft-07 |
-| clock slew at TT | at most 60 ps | partition 43.7 ps; top 26.3 ps | bg-08, dc-09 |
-| data slew | at most 320 ps | partition 242 ps at TT; top 17 pins over at FF, up to 328.9 ps (FAIL) | bg-08, dc-09 |
-| port-register skew | within 50 ps of the mean | partition 21.7 ps at SS (320 registers); top 41.7 ps at SS (356 registers of `clk`) | bg-08, dc-09 |
-| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.4% after routing (111.24 x 224.64 um core) | bg-08 |
-| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-09 |
-| SLVT share | at most 32% per level | partition 5.8%, top 16.2% | bg-08, dc-09 |
-| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-08, dc-09 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.48%; top 1.60% (from the bump sources) | bg-08, dc-09 |
-| power at TT, workload | -- | partition 57.2 mW; top 283.9 mW, the four partitions and the row buffer's memories included | bg-08, dc-09 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +11.1 ps (the divider path +12.8 ps after the threshold-voltage ECO); top +16.8 ps (the top's scan inputs take two cycles in func mode, where they are not read); flat: see ft-08 below | bg-09, dc-10 |
+| hold at FF, TT, SS | slack >= 0 | partition +8.8 / +15.1 / +24.5 ps; top +7.5 / +11.2 / +13.9 ps | bg-09, dc-10 |
+| clock slew at TT | at most 60 ps | partition 43.7 ps; top 184.4 ps on one register left on a trunk net of the tree (FAIL, 1 of 6,359 clock pins) | bg-09, dc-10 |
+| data slew | at most 320 ps | no pin over at either level (dc-09 had 17 at FF) | bg-09, dc-10 |
+| port-register skew | within 50 ps of the mean | partition 21.7 ps at SS; top 34.2 ps at SS | bg-09, dc-10 |
+| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.4% after routing (111.24 x 224.64 um core) | bg-09 |
+| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-10 |
+| SLVT share | at most 32% per level | partition 5.8%, top 16.5% | bg-09, dc-10 |
+| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-09, dc-10 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.48%; top 1.60% (from the bump sources) | bg-09, dc-10 |
+| power at TT, workload | -- | partition 57.2 mW; top 283.7 mW, the four partitions and the row buffer's memories included | bg-09, dc-10 |
 | eight updates after a line | at most 128 cycles | 81 cycles | partition bench, workload |
 | partition line time | at most 4,224 cycles | 4,102 cycles | partition bench, workload |
 | mosaic row time | at most 4,224 cycles | 2,063 cycles | top bench, workload |
-| cells per partition | about 26,000 (ceiling 52,000) | 51,964 without buffers (floorplan check; sign-off counts 50,870 without buffers and ties) | bg-08 |
-| cells at the top | about 15,000 (ceiling 30,000) | 33,202 routed (22,473 without buffers and ties; 6,121 hold buffers from the tree stage; the ECO added 108 hold buffers and 269 repeaters) | dc-09 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | bg-08, dc-09 |
-| flat timing, per partition port group | -- | every endpoint timed in every mode; hold met everywhere; seven group and copy entries outside their partition budget (worst `u_group0` `cfg_*` output minimum at FF, by 20.9 ps), all on the later top clock of dc-09; ft-06 had none | ft-07 |
+| cells per partition | about 26,000 (ceiling 52,000) | 51,964 without buffers (floorplan check; sign-off counts 50,870 without buffers and ties) | bg-09 |
+| cells at the top | about 15,000 (ceiling 30,000) | 32,477 routed (22,468 without buffers and ties; 5,483 hold buffers from the tree stage, 130 from global route and 98 from the ECO) | dc-10 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | bg-09, dc-10 |
+| flat timing, per partition port group | -- | every endpoint timed in every mode; setup +17.3 ps at SS, hold +7.5 ps at FF; one group and copy entry outside its partition budget (`u_group0` `pix_*` output minimum at SS, by 7.0 ps; ft-07 had seven) | ft-08 |
 
 ## Status
 
@@ -54,35 +50,31 @@ The RTL is frozen (specification, section RTL freeze): no RTL change has been ma
 
 Closed: the specification, interface and review table; the reference model (73 tests); both benches pass every run
 on the RTL, with coverage and mutants above their bars; the four-state reset simulation; the scan shift simulation
-of all 8 partition chains and all 40 top chains on the final netlists (bg-08, dc-09); the top's func-mode scan proof
-(dc-09); the port budget set again from flat timing (specification, Partition port budget); the partition's timing
+of all 8 partition chains and all 40 top chains on the final netlists (bg-09, dc-10); the top's func-mode scan proof
+(dc-10); the port budget set again from flat timing (specification, Partition port budget); the partition's timing
 views, which read every boundary path within 2.5 ps of flat timing (vw-01); the top's scan chains split by clock
-(chain 0 holds the 87 `reg_clk` flops), with no lockup latch needed; the ECO stage as a scripted stage of `make
-signoff` at both levels (bg-08, dc-09, uninterrupted); the project's floorplan and size checks on the routed
-databases (bg-08, dc-09); at the top, hold, port-register skew, clock slew, DRC, LVS and IR drop (dc-09; setup and
-data slew passed too in dc-08).
-Flat timing of the latest databases (ft-07) times every endpoint in every mode and meets hold everywhere; setup
-misses only on the top's `rst_n` bound, and seven port groups miss their partition budget on the later top clock
-(ft-06, on bg-07 and dc-08, met every endpoint and every budget). The hand-off views of the latest run pass `make
-handoff` (29 files); release 1.0's are those of bg-07 and dc-08.
+(chain 0 holds the 87 `reg_clk` flops), with no lockup latch needed; the ECO stage and the threshold-voltage ECO
+after it as scripted stages of `make signoff` at both levels (bg-09, dc-10, uninterrupted); the partition's sign-off
+(bg-09, SIGNOFF PASS); the project's floorplan and size checks on the routed databases (bg-09, dc-10); at the top,
+setup, hold, data slew, port-register skew, DRC, LVS, IR drop and `levels` (dc-10).
+Flat timing of the latest databases (ft-08) times every endpoint in every mode and meets setup and hold everywhere;
+one port group entry misses its partition budget (`u_group0` `pix_*` output minimum at SS, by 7.0 ps), where flat
+hold is met. The hand-off views of the latest run pass `make handoff` (29 files); release 1.0's are those of bg-07
+and dc-08. The `rst_n` and `reg_rst_n` bounds count from the clock's source edge since 1f20848; counted from the
+reference register's arrival they had shrunk with the insertion delay (dc-09: -185.4 ps).
 
 Open (each with its row in `signoff/pending`, where sign-off judges it):
-- Partition (bg-08): setup misses by 3.7 ps at SS in func mode on one internal path, from
-  `u_estimator.g_small[4].u_divider.divisor[1]` to `bits[0]`, as in bg-07 (-3.8 ps). The ECO now repairs setup to a
-  10 ps margin, but a pin swap on this path read +18.0 ps on the repair's estimated wires (the reconnected net's
-  wire 1.41 fF against 2.30 fF extracted), and -3.7 ps once routed and extracted. The threshold-voltage ECO
-  (`flow/common/eco_vt.tcl`, after this run) reads the final extraction and swaps cells on failing paths to their
-  SLVT twins, which keeps every wire: on a scratch copy of bg-08 it swapped three flops, and the final report,
-  extracting again, read +12.8 ps. It has not run in a `make signoff` yet.
-- Top (dc-09): setup misses by 185.4 ps at SS on the bound of `rst_n` to its synchronizer's first stage, and 17
-  row-buffer pins are up to 8.9 ps over the 320 ps slew limit at FF. The tree stage's root balancing alternated
-  between the top's registers and the partitions' clock pins until its round limit and left about 200 ps more
-  insertion delay than dc-08 (mean arrival 776 ps against 568 ps at SS). The `rst_n` bound of 1,000 ps with
-  `-ignore_clock_latency` still counts from the reference register's clock arrival, so the extra insertion came off
-  it; that dependence is itself a weakness of the constraint, not yet changed. The balancing fix (commit 8fe4547)
-  stopped the loop at 630.8 against 620.8 ps on a scratch copy of dc-09's placement, with 5,716 tree hold buffers
-  against 6,121; it has not run in a routed database yet. The slew misses were not looked into further.
-- The top carries 6,121 hold buffers from its tree stage and 108 from its ECO (dc-09; 5,616 and 98 in dc-08). They
+- Top (dc-10): one register, `u_mosaic_assembler/record[3].in_data[17]`, reads 184.4 ps of clock slew at TT
+  against 60 ps. The tree builder put its clock pin on `clknet_5_31_0_clk_regs`, a level-5 net of the register tree
+  that drives eight leaf buffers, where it stayed through routing and the ECO; in dc-09 it was on a leaf net. The
+  tree stage now moves every register on a net that also drives clock buffers to the nearest leaf net below it
+  (`flow/common/cts_trunk_sinks.tcl`, commit 80c0813): on a copy of dc-10's tree-stage database it moved this
+  register alone, and it found none in bg-09's. Not yet run to a routed database.
+- Flat timing (ft-08): the `pix_*` output minimum of `u_group0` at SS is 7.0 ps outside the partition's budget
+  (`u_group0/pix_data[22]`), the only group and copy entry outside; flat hold is met on those paths. Not looked
+  into further.
+- The top carries 5,483 hold buffers from its tree stage, 130 from global route and 98 from its ECO (dc-10; 6,121
+  and 108 in dc-09, whose tree stage added 200 ps of insertion; 5,616 and 98 in dc-08). They
   come from the 5% derates on clock paths that launch and capture do not share: an input's budget counts from the
   reference register's early arrival, and the capturing register's late arrival is about 10% of the whole insertion
   delay later, with no reconvergence credit. Three trials of a faster clock trunk (ct-01) lowered the insertion by
@@ -90,18 +82,27 @@ Open (each with its row in `signoff/pending`, where sign-off judges it):
 - The top's scan inputs get a second cycle for setup in func mode, where the scan proof shows that they are not
   read: from the north edge to a south partition's scan pin the route takes about the whole cycle that their 550 ps
   budget leaves. The flow's SDC gives them the same second cycle since 8b48e1d, so the ECO no longer repairs them
-  (dc-09: +13.2 ps before its repair, against -119.1 ps in dc-08). The partition bounds its own scan inputs by the
+  (dc-10: +33.4 ps before its repair, against -119.1 ps in dc-08). The partition bounds its own scan inputs by the
   test period instead, which its limits allow.
-- Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-08, dc-09). The die grew from the plan's
+- Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-09, dc-10). The die grew from the plan's
   310 x 388 um to 376 x 470 um with them.
 - Surviving mutants, each examined: `u_correlator.add_valid`'s reset constant, which changes no output (the
   estimator ignores the stray score and every accumulator reloads at a line's first term);
   `u_estimator.pending_first` and `pending_valid`, reachable only with line starts closer than the specification
   allows; `u_mosaic_assembler.head_load`, which changes a value in the one cycle in which nothing reads it.
 - The ECO stage (`flow/common/eco.tcl`) routes every net again on its old guides, because routing only the changed
-  nets stopped with DRT-1231 on a net that it had not touched (dc-06). That costs 36 minutes of routing in the
-  partition and 54 at the top (bg-08, dc-09), and 34 GB of memory at the top: nothing else may run beside it on this
-  machine's 47 GB.
+  nets stopped with DRT-1231 on a net that it had not touched (dc-06). That costs 33 minutes of routing in the
+  partition and 53 at the top (bg-09, dc-10), and 34 GB of memory at the top: nothing else may run beside it on this
+  machine's 47 GB. Its repairs are judged on estimated wires for the nets that they change: a pin swap on the
+  partition's divider path read +18.0 ps there and -3.7 ps extracted (bg-08); the threshold-voltage ECO after it,
+  which reads the extraction and changes no wire, mended that path in bg-09 (+12.8 ps), but a path that only a
+  resize or a buffer can mend would need a second ECO round, and a second round on an ECO-written database stopped
+  with RSZ-0074 in a dry run (record bg-07-dc-08), not looked into.
+- A row-buffer net of 68 loads (`u_row_buffer/net13911`, one BUFx16f over a 55 um column) reads its extracted slew
+  up to 11% above the flow's global-route estimate: the flow held it under 320 ps and it read 356 ps (dc-09) and
+  339 ps (dc-10) before the ECO. In dc-10 the ECO's slew repair, now with a 15% margin, mended it; the flow's 15%
+  margin did not reach it, because the excess comes from the wire's resistance to the far loads. A fanout or
+  length limit on such nets in the flow is not written.
 - The tree stage's estimate of the top's clock arrival differs from the extracted one (646.5 ps against 598.3 ps in
   dc-05), so the tree stage leaves hold and port-skew misses that only the ECO, which times the extracted layout with
   sign-off's mean arrival, mends.
@@ -158,7 +159,8 @@ first target, as CI does (`mkdir build`). A whole `make signoff` wrote 9.6 GB th
 - `make signoff` builds both levels from the checkout to GDS and runs the sign-off command and the project's own
   checks on them: `layout-beamlet_group`, then `layout-drift_compensator`, then `signoff-checks`, which ends with
   `make handoff`. It took about five hours at 12 threads (runs bg-07 and dc-08: the partition 1 h 49 min, the top
-  2 h 13 min with its ECO stage, the checks 57 min; bg-08 and dc-09 took 5 h 15 min in all). The top's detailed routing, and its ECO's, took 34 GB of memory:
+  2 h 13 min with its ECO stage, the checks 57 min; bg-08 and dc-09 took 5 h 15 min in all, bg-09 and dc-10 5 h 3
+  min). The top's detailed routing, and its ECO's, took 34 GB of memory:
   on a machine of 47 GB, run nothing else beside it (a second sign-off run did not fit, and the kernel stopped the
   ECO). The thread counts are make variables, 8, 4 and 6 by default
   (`BEAMLET_GROUP_THREADS=12 DRIFT_COMPENSATOR_THREADS=12 SIGNOFF_CORES=12`). Start it so that it outlives the
