@@ -43,6 +43,26 @@ proc ::cts_net_driver_xy {net} {
     return {}
 }
 
+# The net among leaves whose driver stands nearest to (x, y), and its distance in database units; NULL if none has
+# a driver.
+proc ::cts_nearest_leaf {leaves x y} {
+    set best NULL
+    set best_distance 0
+    foreach leaf $leaves {
+        set xy [::cts_net_driver_xy $leaf]
+        if {$xy eq ""} {
+            continue
+        }
+        lassign $xy ok lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
 # A level whose memories stand in columns (CLOCK_SPLIT_COLUMNS) first gives leaf nets that cross a column a second
 # driver on the far side.
 if {[info exists ::env(CLOCK_SPLIT_COLUMNS)] && $::env(CLOCK_SPLIT_COLUMNS)} {
@@ -69,20 +89,7 @@ foreach entry $::macro_clock_pins {
         set x [$box xMin]
         set y [$box yCenter]
     }
-    set best NULL
-    set best_distance 0
-    foreach leaf [::cts_leaf_nets $net] {
-        set xy [::cts_net_driver_xy $leaf]
-        if {$xy eq ""} {
-            continue
-        }
-        lassign $xy ok lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
+    lassign [::cts_nearest_leaf [::cts_leaf_nets $net] $x $y] best best_distance
     if {$best eq "NULL"} {
         utl::error FLW 922 "No leaf net below $net_name for $inst_name/$pin_name."
     }

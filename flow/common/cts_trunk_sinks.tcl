@@ -3,7 +3,7 @@
 # sat on a level-5 net of the register tree that feeds eight leaf buffers over the die, and read 184.4 ps of clock
 # slew at TT against the 60 ps limit (the others' worst was far below it). Each such register's clock pin moves to
 # the leaf net below that net whose driver stands nearest to it, so it stays in the same branch (the same clock gate
-# or root) and arrives with the other registers of its leaves. Uses ::cts_leaf_nets and ::cts_net_driver_xy.
+# or root) and arrives with the other registers of its leaves. Uses ::cts_leaf_nets and ::cts_nearest_leaf.
 proc ::cts_is_flop {inst} {
     set master [[$inst getMaster] getName]
     return [expr {[string match *DFF* $master] || [string match SDF* $master]}]
@@ -45,20 +45,7 @@ proc ::cts_trunk_sinks {block} {
         }
         foreach iterm $flops {
             lassign [$iterm getAvgXY] ok x y
-            set best NULL
-            set best_distance 0
-            foreach leaf $leaves {
-                set xy [::cts_net_driver_xy $leaf]
-                if {$xy eq ""} {
-                    continue
-                }
-                lassign $xy ok lx ly
-                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-                if {$best eq "NULL" || $distance < $best_distance} {
-                    set best $leaf
-                    set best_distance $distance
-                }
-            }
+            lassign [::cts_nearest_leaf $leaves $x $y] best best_distance
             if {$best eq "NULL"} {
                 continue
             }
