@@ -181,7 +181,9 @@ At 21:43, while the partition's sign-off ran and before the top's began, the clo
 removes the top's setup row and its three slew rows from ``signoff/pending`` (one file). A sign-off run of
 ``slack`` and ``electrical`` on dc-10's final database, from a scratch checkout on this build folder with its own
 ``--out`` (not recorded), had passed both with no miss under those rows, each of which it then failed as stale. After
-the run the clock slew miss was added to ``signoff/pending`` with its cause.
+the run the clock slew miss was added to ``signoff/pending`` with its cause (commit e0ba079), and ``signoff run
+signoff/drift_compensator.toml --only clocks -j 4`` with its own ``--out``, from a scratch checkout with those rows
+on this build folder, read ``clocks`` as OPEN, each of the three misses matched by its row (not recorded).
 
 ``make signoff`` ended with ``signoff: 1 steps failed`` (the top's sign-off) at 22:37, 5 h 3 min after it began.
 
