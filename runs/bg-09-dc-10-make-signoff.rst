@@ -195,4 +195,12 @@ Next
   the checks if the miss is gone.
 - The row-buffer net's extracted slew exceeds the flow's estimate by about 11%; the ECO mended it here, but a fanout
   or length limit in the flow would keep it from the ECO.
-- The ``pix_*`` output minimum of ``u_group0`` is 7.0 ps outside its budget in flat timing.
+- The ``pix_*`` output minimum of ``u_group0`` is 7.0 ps outside its budget in flat timing. After the record, a
+  scratch STA session on this run's netlists and parasitics with the func SDC at SS (the loading of
+  ``scripts/flat_timing.tcl``, then ``report_checks -through u_group0/output186/Y -path_delay min``; nothing written
+  into the build) read the path from ``u_group0/u_pixel_output.entry_data_0[22]`` (clock at 524.5 ps) to
+  ``u_packer0/lane[2].data[22]`` (clock at 649.2 ps, behind the lane's clock gate ``u_packer0/lane[2].u_gate`` and
+  two buffer levels of its gated branch), slack +90.9 ps. The capturing clock is 69 ps later than ``u_group0``'s
+  reference (580.1 ps) and 79.5 ps later than the top's mean; the required time at the driver then gives -57.0 ps
+  against the budget's -50 ps. Not mended: it would take balancing of the packer's gated branches or a lower
+  minimum in the partition's budget, either of which changes a level's build.

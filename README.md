@@ -71,8 +71,13 @@ Open (each with its row in `signoff/pending`, where sign-off judges it):
   (`flow/common/cts_trunk_sinks.tcl`, commit 80c0813): on a copy of dc-10's tree-stage database it moved this
   register alone, and it found none in bg-09's. Not yet run to a routed database.
 - Flat timing (ft-08): the `pix_*` output minimum of `u_group0` at SS is 7.0 ps outside the partition's budget
-  (`u_group0/pix_data[22]`), the only group and copy entry outside; flat hold is met on those paths. Not looked
-  into further.
+  (`u_group0/pix_data[22]`), the only group and copy entry outside; flat hold is met on those paths. A scratch
+  STA session on ft-08's netlists, parasitics and func SDC at SS (not recorded) traced the entry to its capturing
+  register, `u_packer0/lane[2].data[22]`, which sits behind the lane's clock gate and two levels of the gated tree:
+  its clock arrives at 649.2 ps, 69 ps after `u_group0`'s own registers (reference 580.1 ps) and 79.5 ps after the
+  top's mean (569.7 ps at the ECO), where the budget's 20 ps hold margin was set when the top's tree was another
+  (ft-03). The path itself holds by +90.9 ps at SS in flat timing, +23.8 ps of budget margin at FF. The top's tree
+  does not balance the gated packer branches against the partitions' registers; the budget was not set again.
 - The top carries 5,483 hold buffers from its tree stage, 130 from global route and 98 from its ECO (dc-10; 6,121
   and 108 in dc-09, whose tree stage added 200 ps of insertion; 5,616 and 98 in dc-08). They
   come from the 5% derates on clock paths that launch and capture do not share: an input's budget counts from the
