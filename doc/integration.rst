@@ -291,16 +291,17 @@ Open items
 
 The sign-off misses among them stand in ``signoff/pending`` with their figures, and all are in the README's status.
 
-- The top of the latest run (dc-10) fails the clock slew limit on one register, 184.4 ps at TT against 60 ps, left
-  by the tree builder on a level-5 net of the register tree; the tree stage now moves such registers to a leaf net
-  (not yet run to a routed database). Every other check of the top passes, and the partition (bg-09) gives SIGNOFF
-  PASS. The cause and the fix are in the record bg-09-dc-10.
-- Top hold buffers: 5,483 from the tree stage, 130 from global route and 98 from the ECO (dc-10; 6,121 and 108 in
-  dc-09; 5,616 and 98 in dc-08), from the 5% derates on an insertion delay that launch and capture do not share. A
+- Both levels of the latest run give SIGNOFF PASS (bg-10, dc-11, one uninterrupted ``make signoff``). Its
+  hand-off is no release: the tree was dirty from the sign-off runs' ``--record``, and no ``--release`` sign-off
+  run was made.
+- Flat timing (ft-09): the ``pix_*`` output minimum of ``u_group0`` at SS lies 6.4 ps outside the partition's
+  budget; its capturing register is clocked late behind a packer lane's clock gate, and flat hold is met there.
+- Top hold buffers: 5,442 from the tree stage, 65 from global route and 80 from the ECO (dc-11; 5,483, 130 and 98
+  in dc-10; 6,121 and 108 in dc-09; 5,616 and 98 in dc-08), from the 5% derates on an insertion delay that launch and capture do not share. A
   faster clock trunk lowered the insertion by 38 ps but not the count (ct-01).
 - In func mode the top's scan inputs get a second cycle for setup (they are not read there); the route from the
   north edge to a south partition's scan pin takes about the whole cycle that their 550 ps budget leaves (dc-07,
   dc-08). The flow's SDC gives them the same cycle.
-- Size: 51,964 cells per partition without buffers (bg-09) and 32,477 at the top (dc-10), about twice the
+- Size: 51,964 cells per partition without buffers (bg-10) and 32,416 at the top (dc-11), about twice the
   estimates, with the die grown to the outline that the specification gives.
 - The memories are abstracts, and the top has no LEF or Liberty view (see Views).

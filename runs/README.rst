@@ -27,6 +27,8 @@ bg-08    beamlet_group      make signoff (OPEN)       -3.7   -3.7    +8.8   0   
 dc-09    drift_compensator  make signoff (FAIL)       -185.4 -429.0  +4.8   0        0     4,981
 bg-09    beamlet_group      make signoff (PASS)       0      0       +8.8   0        0     9,523
 dc-10    drift_compensator  make signoff (FAIL)       0      0       +7.5   0        0     4,659
+bg-10    beamlet_group      make signoff (PASS)       0      0       +8.8   0        0     9,523
+dc-11    drift_compensator  make signoff (PASS)       0      0       +8.7   0        0     4,655
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
 Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
@@ -49,11 +51,13 @@ the top's failures (the tree stage's root balancing), and the fixes written afte
 bg-09, dc-10 and ft-08 are one uninterrupted ``make signoff`` from a clean checkout of 46a186f, in
 ``bg-09-dc-10-make-signoff.rst``: the partition's first SIGNOFF PASS in a whole run, and the top failing one clock
 pin's slew, with its cause (a register left on a trunk net of the tree) and the fix written after it.
+bg-10, dc-11 and ft-09 are one uninterrupted ``make signoff`` from a clean checkout of 7e82da3, in
+``bg-10-dc-11-make-signoff.rst``: SIGNOFF PASS at both levels, with the tree stage's trunk-register step in the flow.
 ft-01 is the flat timing of bg-04 and dc-03 and ft-02 that of bg-05 and dc-04, with their tables in ``flat/ft-01``
 and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ft-03 times ft-02's databases again with every endpoint
 of shift mode timed and measures the port budgets (``flat/ft-03``). vw-01 compares the partition's timing views with
 flat timing. ``signoff.csv`` holds the figures that the sign-off command recorded
-(``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02 and the routed layouts of bg-09 and dc-10:
+(``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02 and the routed layouts of bg-10 and dc-11:
 the ``*_routed.png`` pictures are the flow's own final routing images, the ``*_cells.png`` ones come from
 ``scripts/layout_picture.py``.
 

@@ -7,17 +7,17 @@ hardened partition `beamlet_group` (eight beamlets, six 256 x 64 memories) place
 
 <img src="runs/pictures/drift_compensator_routed_cells.png" alt="routed top" width="300">
 
-Routed top (run dc-10): the four partitions (blue) at the corners, the row buffer's four memories (orange) on the
+Routed top (run dc-11): the four partitions (blue) at the corners, the row buffer's four memories (orange) on the
 spine, the top's logic around them.
 
-**The design is not signed off.** The latest `make signoff`, from a clean checkout of commit 46a186f (runs bg-09,
-dc-10 and ft-08, uninterrupted), built both levels to GDS and ran every check. The partition gives SIGNOFF PASS
-(28 passed). The top gives SIGNOFF FAIL on one item of 29: one register's clock pin reads 184.4 ps of slew at TT
-against 60 ps (`clocks`; 1 of 6,359 clock pins), because the tree builder left it on a level-5 net of the register
-tree and not on a leaf net. Every other check of the top passes, setup (+16.8 ps), hold (+7.5 ps at FF), data slew,
-port skew, DRC, LVS and `levels` among them. The miss is listed in `signoff/pending` after the run. Its fix, a tree
-stage step that moves such a register to the nearest leaf net below (commit 80c0813), moved that register alone on
-a copy of this run's tree-stage database; it has not run to a routed database yet.
+**Both levels give SIGNOFF PASS** in one uninterrupted `make signoff` from a clean checkout of commit 7e82da3
+(runs bg-10, dc-11 and ft-09; the clone was moved during the run to eff8967, which changes `signoff/pending` and
+documents only): the partition with 28 checks passed, the top with 29, `levels` among them. The project's own
+checks passed on the same databases: floorplan and size checks, the scan shift simulation of every chain at both
+levels, the top's func-mode scan proof, flat timing at SS and FF in every mode with every endpoint timed, and the
+hand-off. Two goals stay open in `signoff/pending`, the cell counts of both levels, which are about twice their
+estimates; one flat-timing budget entry lies outside the partition's budget (see Status). The hand-off of this run
+is not a release: its tree was dirty from the sign-off runs' `--record` (see Release).
 
 ## Targets and results
 
@@ -25,24 +25,24 @@ Figures name the run that made them (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +11.1 ps (the divider path +12.8 ps after the threshold-voltage ECO); top +16.8 ps (the top's scan inputs take two cycles in func mode, where they are not read); flat: see ft-08 below | bg-09, dc-10 |
-| hold at FF, TT, SS | slack >= 0 | partition +8.8 / +15.1 / +24.5 ps; top +7.5 / +11.2 / +13.9 ps | bg-09, dc-10 |
-| clock slew at TT | at most 60 ps | partition 43.7 ps; top 184.4 ps on one register left on a trunk net of the tree (FAIL, 1 of 6,359 clock pins) | bg-09, dc-10 |
-| data slew | at most 320 ps | no pin over at either level (dc-09 had 17 at FF) | bg-09, dc-10 |
-| port-register skew | within 50 ps of the mean | partition 21.7 ps at SS; top 34.2 ps at SS | bg-09, dc-10 |
-| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.4% after routing (111.24 x 224.64 um core) | bg-09 |
-| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-10 |
-| SLVT share | at most 32% per level | partition 5.8%, top 16.5% | bg-09, dc-10 |
-| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-09, dc-10 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.48%; top 1.60% (from the bump sources) | bg-09, dc-10 |
-| power at TT, workload | -- | partition 57.2 mW; top 283.7 mW, the four partitions and the row buffer's memories included | bg-09, dc-10 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +11.1 ps (the divider path +12.8 ps after the threshold-voltage ECO); top +28.9 ps (the top's scan inputs take two cycles in func mode, where they are not read); flat: see ft-09 below | bg-10, dc-11 |
+| hold at FF, TT, SS | slack >= 0 | partition +8.8 / +15.1 / +24.5 ps; top +8.7 / +15.8 / +13.5 ps | bg-10, dc-11 |
+| clock slew at TT | at most 60 ps | partition 43.7 ps; top 26.1 ps (dc-10: 184.4 ps on one register left on a trunk net of the tree) | bg-10, dc-11 |
+| data slew | at most 320 ps | no pin over at either level (dc-09 had 17 at FF) | bg-10, dc-11 |
+| port-register skew | within 50 ps of the mean | partition 21.7 ps at SS; top 37.0 ps at SS | bg-10, dc-11 |
+| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.4% after routing (111.24 x 224.64 um core) | bg-10 |
+| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-11 |
+| SLVT share | at most 32% per level | partition 5.8%, top 16.5% | bg-10, dc-11 |
+| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-10, dc-11 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.48%; top 1.60% (from the bump sources) | bg-10, dc-11 |
+| power at TT, workload | -- | partition 57.2 mW; top 283.7 mW, the four partitions and the row buffer's memories included | bg-10, dc-11 |
 | eight updates after a line | at most 128 cycles | 81 cycles | partition bench, workload |
 | partition line time | at most 4,224 cycles | 4,102 cycles | partition bench, workload |
 | mosaic row time | at most 4,224 cycles | 2,063 cycles | top bench, workload |
-| cells per partition | about 26,000 (ceiling 52,000) | 51,964 without buffers (floorplan check; sign-off counts 50,870 without buffers and ties) | bg-09 |
-| cells at the top | about 15,000 (ceiling 30,000) | 32,477 routed (22,468 without buffers and ties; 5,483 hold buffers from the tree stage, 130 from global route and 98 from the ECO) | dc-10 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | bg-09, dc-10 |
-| flat timing, per partition port group | -- | every endpoint timed in every mode; setup +17.3 ps at SS, hold +7.5 ps at FF; one group and copy entry outside its partition budget (`u_group0` `pix_*` output minimum at SS, by 7.0 ps; ft-07 had seven) | ft-08 |
+| cells per partition | about 26,000 (ceiling 52,000) | 51,964 without buffers (floorplan check; sign-off counts 50,870 without buffers and ties) | bg-10 |
+| cells at the top | about 15,000 (ceiling 30,000) | 32,416 routed (22,468 without buffers and ties; 5,442 hold buffers from the tree stage, 65 from global route and 80 from the ECO) | dc-11 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | bg-10, dc-11 |
+| flat timing, per partition port group | -- | every endpoint timed in every mode; setup +17.3 ps at SS, hold +8.7 ps at FF; one group and copy entry outside its partition budget (`u_group0` `pix_*` output minimum at SS, by 6.4 ps; ft-08 7.0 ps) | ft-09 |
 
 ## Status
 
@@ -50,35 +50,31 @@ The RTL is frozen (specification, section RTL freeze): no RTL change has been ma
 
 Closed: the specification, interface and review table; the reference model (73 tests); both benches pass every run
 on the RTL, with coverage and mutants above their bars; the four-state reset simulation; the scan shift simulation
-of all 8 partition chains and all 40 top chains on the final netlists (bg-09, dc-10); the top's func-mode scan proof
-(dc-10); the port budget set again from flat timing (specification, Partition port budget); the partition's timing
+of all 8 partition chains and all 40 top chains on the final netlists (bg-10, dc-11); the top's func-mode scan proof
+(dc-11); the port budget set again from flat timing (specification, Partition port budget); the partition's timing
 views, which read every boundary path within 2.5 ps of flat timing (vw-01); the top's scan chains split by clock
 (chain 0 holds the 87 `reg_clk` flops), with no lockup latch needed; the ECO stage and the threshold-voltage ECO
-after it as scripted stages of `make signoff` at both levels (bg-09, dc-10, uninterrupted); the partition's sign-off
-(bg-09, SIGNOFF PASS); the project's floorplan and size checks on the routed databases (bg-09, dc-10); at the top,
-setup, hold, data slew, port-register skew, DRC, LVS, IR drop and `levels` (dc-10).
-Flat timing of the latest databases (ft-08) times every endpoint in every mode and meets setup and hold everywhere;
-one port group entry misses its partition budget (`u_group0` `pix_*` output minimum at SS, by 7.0 ps), where flat
-hold is met. The hand-off views of the latest run pass `make handoff` (29 files); release 1.0's are those of bg-07
-and dc-08. The `rst_n` and `reg_rst_n` bounds count from the clock's source edge since 1f20848; counted from the
+after it as scripted stages of `make signoff` at both levels (bg-10, dc-11, uninterrupted); the sign-off of both
+levels (bg-10 and dc-11, SIGNOFF PASS, in one uninterrupted `make signoff`); the project's floorplan and size checks
+on the routed databases (bg-10, dc-11); the top's registers all on leaf nets of the clock tree (the tree stage's
+trunk-register step, dc-11).
+Flat timing of the latest databases (ft-09) times every endpoint in every mode and meets setup (+17.3 ps at SS) and
+hold (+8.7 ps at FF) everywhere; one port group entry misses its partition budget (`u_group0` `pix_*` output minimum
+at SS, by 6.4 ps), where flat hold is met. The hand-off views of the latest run pass `make handoff` (29 files);
+release 1.0's are those of bg-07 and dc-08. The `rst_n` and `reg_rst_n` bounds count from the clock's source edge since 1f20848; counted from the
 reference register's arrival they had shrunk with the insertion delay (dc-09: -185.4 ps).
 
-Open (each with its row in `signoff/pending`, where sign-off judges it):
-- Top (dc-10): one register, `u_mosaic_assembler/record[3].in_data[17]`, reads 184.4 ps of clock slew at TT
-  against 60 ps. The tree builder put its clock pin on `clknet_5_31_0_clk_regs`, a level-5 net of the register tree
-  that drives eight leaf buffers, where it stayed through routing and the ECO; in dc-09 it was on a leaf net. The
-  tree stage now moves every register on a net that also drives clock buffers to the nearest leaf net below it
-  (`flow/common/cts_trunk_sinks.tcl`, commit 80c0813): on a copy of dc-10's tree-stage database it moved this
-  register alone, and it found none in bg-09's. Not yet run to a routed database.
-- Flat timing (ft-08): the `pix_*` output minimum of `u_group0` at SS is 7.0 ps outside the partition's budget
-  (`u_group0/pix_data[22]`), the only group and copy entry outside; flat hold is met on those paths. A scratch
+Open and listed (the cell counts with their rows in `signoff/pending`, where sign-off judges them):
+- Flat timing (ft-09; ft-08 alike): the `pix_*` output minimum of `u_group0` at SS is 6.4 ps outside the
+  partition's budget (`u_group0/pix_data[22]`; 7.0 ps in ft-08), the only group and copy entry outside; flat hold is met on those paths. A scratch
   STA session on ft-08's netlists, parasitics and func SDC at SS (not recorded) traced the entry to its capturing
   register, `u_packer0/lane[2].data[22]`, which sits behind the lane's clock gate and two levels of the gated tree:
   its clock arrives at 649.2 ps, 69 ps after `u_group0`'s own registers (reference 580.1 ps) and 79.5 ps after the
   top's mean (569.7 ps at the ECO), where the budget's 20 ps hold margin was set when the top's tree was another
   (ft-03). The path itself holds by +90.9 ps at SS in flat timing, +23.8 ps of budget margin at FF. The top's tree
   does not balance the gated packer branches against the partitions' registers; the budget was not set again.
-- The top carries 5,483 hold buffers from its tree stage, 130 from global route and 98 from its ECO (dc-10; 6,121
+- The top carries 5,442 hold buffers from its tree stage, 65 from global route and 80 from its ECO (dc-11; dc-10
+  5,483, 130 and 98; 6,121
   and 108 in dc-09, whose tree stage added 200 ps of insertion; 5,616 and 98 in dc-08). They
   come from the 5% derates on clock paths that launch and capture do not share: an input's budget counts from the
   reference register's early arrival, and the capturing register's late arrival is about 10% of the whole insertion
@@ -165,7 +161,7 @@ first target, as CI does (`mkdir build`). A whole `make signoff` wrote 9.6 GB th
   checks on them: `layout-beamlet_group`, then `layout-drift_compensator`, then `signoff-checks`, which ends with
   `make handoff`. It took about five hours at 12 threads (runs bg-07 and dc-08: the partition 1 h 49 min, the top
   2 h 13 min with its ECO stage, the checks 57 min; bg-08 and dc-09 took 5 h 15 min in all, bg-09 and dc-10 5 h 3
-  min). The top's detailed routing, and its ECO's, took 34 GB of memory:
+  min, bg-10 and dc-11 5 h 33 min with a CI dry run beside the partition's flow). The top's detailed routing, and its ECO's, took 34 GB of memory:
   on a machine of 47 GB, run nothing else beside it (a second sign-off run did not fit, and the kernel stopped the
   ECO). The thread counts are make variables, 8, 4 and 6 by default
   (`BEAMLET_GROUP_THREADS=12 DRIFT_COMPENSATOR_THREADS=12 SIGNOFF_CORES=12`). Start it so that it outlives the
