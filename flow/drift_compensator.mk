@@ -20,7 +20,8 @@ DRIFT_COMPENSATOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: drift_compensator-synth drift_compensator-floorplan drift_compensator-place drift_compensator-check \
     drift_compensator-reports drift_compensator-sources drift_compensator-cts drift_compensator-grt \
-    drift_compensator-route drift_compensator-finish drift_compensator-gds drift_compensator-layout
+    drift_compensator-route drift_compensator-finish drift_compensator-gds drift_compensator-layout \
+    drift_compensator-clock-groups
 
 drift_compensator-synth:
 	$(DRIFT_COMPENSATOR_ORFS) clean_synth
@@ -114,6 +115,11 @@ DRIFT_COMPENSATOR_FINAL = $(DRIFT_COMPENSATOR_RESULTS)/6_final.odb
 drift_compensator-final-reports:
 	REPORT_ODB=$(DRIFT_COMPENSATOR_FINAL) CELL_ESTIMATE=15000 START_UTILIZATION=0 OUTLINE_RATIO=1.25 \
 	    openroad -no_splash -exit scripts/report_size.tcl
+	$(MAKE) --no-print-directory drift_compensator-clock-groups \
+	    CLOCK_GROUPS_OUT=$(DRIFT_COMPENSATOR_WORK)/reports/clock_groups_tree.tsv
+	$(MAKE) --no-print-directory drift_compensator-clock-groups CLOCK_GROUPS_ODB=$(DRIFT_COMPENSATOR_FINAL) \
+	    CLOCK_GROUPS_PARASITICS=$(DRIFT_COMPENSATOR_RESULTS)/6_final.spef \
+	    CLOCK_GROUPS_OUT=$(DRIFT_COMPENSATOR_WORK)/reports/clock_groups_final.tsv
 	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=scripts/check_top_floorplan.tcl CHECK_ODB=$(DRIFT_COMPENSATOR_FINAL)
 	$(PYTHON_EXE) scripts/layout_picture.py $(DRIFT_COMPENSATOR_RESULTS)/6_final.def \
 	    $(DRIFT_COMPENSATOR_WORK)/drift_compensator_routed.png \
@@ -122,3 +128,22 @@ drift_compensator-final-reports:
 	    --lef $(DRIFT_COMPENSATOR_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	    --lef $(DRIFT_COMPENSATOR_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    --lef $(DRIFT_COMPENSATOR_KIT_LEF)/fakeram7_256x256.lef --lef $(BEAMLET_GROUP_VIEWS)/beamlet_group.lef
+
+# CLOCK GROUPS
+# The registers' clock arrivals by clock gate (scripts/report_clock_groups.tcl), on the tree stage's database with
+# placement estimates by default: CLOCK_GROUPS_ODB, CLOCK_GROUPS_PARASITICS (placement, global_routing or a SPEF),
+# CLOCK_GROUPS_LAYER (the layer whose resistance and capacitance the clock wires are estimated with, as the tree
+# stage estimates them). The final reports make it on the tree stage's database and on the final one with its
+# extraction.
+CLOCK_GROUPS_ODB ?= $(DRIFT_COMPENSATOR_RESULTS)/4_cts.odb
+CLOCK_GROUPS_PARASITICS ?= placement
+CLOCK_GROUPS_LAYER ?= M5
+CLOCK_GROUPS_OUT ?= $(DRIFT_COMPENSATOR_WORK)/reports/clock_groups.tsv
+
+drift_compensator-clock-groups:
+	mkdir -p $(dir $(CLOCK_GROUPS_OUT))
+	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=scripts/report_clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups \
+	    REPORT_ODB=$(CLOCK_GROUPS_ODB) REPORT_SDC=constraints/drift_compensator_func.sdc \
+	    REPORT_PARASITICS=$(CLOCK_GROUPS_PARASITICS) REPORT_CLOCK_LAYER=$(CLOCK_GROUPS_LAYER) \
+	    REPORT_GUIDES=$(DRIFT_COMPENSATOR_RESULTS)/route.guide \
+	    REPORT_OUT=$(abspath $(CLOCK_GROUPS_OUT))

@@ -140,6 +140,11 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 set ::macro_clock_pins $macro_left
+
+# GATED BRANCHES, where the level asks for it (cts_gates.tcl), before the root is balanced against the partitions
+if {[info exists ::env(CTS_GATE_WINDOW)] && $::env(CTS_GATE_WINDOW) ne ""} {
+    source [file join [file dirname [info script]] cts_gates.tcl]
+}
 if {[info exists ::env(CTS_MACRO_TCL)] && $::env(CTS_MACRO_TCL) ne ""} {
     source $::env(CTS_MACRO_TCL)
 }

@@ -63,6 +63,7 @@ export SCAN_CLOCK_ORDER = reg_clk clk
 # The register tree is built as in the partition (flow/common/cts_pre.tcl and cts_post.tcl). The partitions' clock
 # pins get a branch of their own up the spine, and the top's tree is delayed at its root until its registers meet
 # the partitions' registers (cts_partitions.tcl), from the insertion delay that comes with the partition's views.
+# Before that, the branches behind the top's clock gates are brought to its registers' mean (cts_gates.tcl).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(DESIGN_DIR)/../common/cts_pre.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/../common/cts_post.tcl
@@ -74,6 +75,17 @@ export MEMORY_CLOCK_HALO = $(MACRO_ROWS_HALO_X)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PARTITION_CLOCK_STEP = 120
 export PARTITION_INSERTION_SLOW = $(BEAMLET_GROUP_VIEWS)/beamlet_group_slow.insertion
+# GATED BRANCHES (cts_gates.tcl)
+# Branches behind clock gates further than this many ps from the top's mean arrival at SS, on the tree stage's
+# estimate, are lifted up the tree or delayed.
+export CTS_GATE_WINDOW = 12
+export CTS_GATE_DELAY_CELL = BUFx4_ASAP7_75t_L
+# The step of one delay buffer in front of a gate at SS on the tree stage's estimate, until measured on those in
+# place: on a copy of dc-11's tree stage they moved their branches by 32.8 to 33.5 ps.
+export CTS_GATE_DELAY_PS = 33
+# A net takes lifts of pins within 20 um of its own pins in a round, and 4 at most in all.
+export CTS_GATE_LIFT_DISTANCE = 20
+export CTS_GATE_LIFT_LOADS = 4
 
 # TIMING REPAIR AND ROUTING
 export HOLD_SLACK_MARGIN = 10
