@@ -33,3 +33,11 @@ set_max_delay 5000 -from [get_ports {scan_in[0]}]
 # takes precedence over the multicycle.
 set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
 set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
+
+# FANOUT
+# The flow's repair splits every net of more than 64 loads into a tree of buffers over clusters of its loads. In
+# dc-11 a row-buffer net of 81 loads along a 56 um memory column (u_row_buffer/_0042_, one INVx8 from synthesis) read
+# 198 ps of slew at SS on the placement estimate, which the repair left alone, and up to 345.5 ps on the extracted
+# parasitics against the 320 ps limit; only the ECO mended it, there and in dc-09 and dc-10. Sign-off's modes set no
+# fanout limit.
+set_max_fanout 64 [current_design]
