@@ -140,11 +140,10 @@ set channel [open $insertion_file]
 set insertion [string trim [read $channel]]
 close $channel
 set spine_input [[$block findInst partition_clock_spine_0] findITerm A]
-# A delay buffer moves either side by about 24 ps at SS, so the loop stops within half a step (12 ps), where another
-# step would not bring the two sides nearer: with 8 ps, the run ct-02 took a step at -9.1 ps and left the top 15.0 ps
-# late. It also stops once a step has carried the later side past the other. Without that stop, bg-08's views left
-# the top 10 ps late after one step, the next step made the partitions 16 ps late, and the two sides took turns until
-# the round limit, 200 ps of insertion later (dc-09: both at about 820 ps, against 613 and 620 ps in dc-08).
+# A delay buffer moves either side by about 24 ps at SS, so a difference between 8 ps and one step may not be split:
+# the loop stops once a step has carried the later side past the other. Without that stop, bg-08's views left the top
+# 10 ps late after one step, the next step made the partitions 16 ps late, and the two sides took turns until the
+# round limit, 200 ps of insertion later (dc-09: both at about 820 ps, against 613 and 620 ps in dc-08).
 set later_side ""
 for {set round 0} {$round < 24} {incr round} {
     set latest [tcl::mathfunc::max {*}[lmap name $pin_names {::slow_arrival $name}]]
@@ -152,7 +151,7 @@ for {set round 0} {$round < 24} {incr round} {
     set mean [mean_clock_arrival clk slow]
     utl::info FLW 964 [format "Top registers %.1f ps, partition registers %.1f ps (pins %.1f + insertion %.1f)" \
         $mean $target $latest $insertion]
-    if {abs($mean - $target) <= 12} {
+    if {abs($mean - $target) <= 8} {
         break
     }
     set side [expr {$mean < $target ? "partitions" : "top"}]
