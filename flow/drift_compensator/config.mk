@@ -100,9 +100,12 @@ export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO
 # The ECO routes every net again on its old guides, which moves slack by a few ps. On extracted parasitics, hold
-# is repaired to 10 ps: the 6 ps that flat timing was seen to lose inside a block, and 4 ps for the new routes.
+# is repaired to 15 ps at the top (10 ps in the partition: the 6 ps that flat timing was seen to lose inside a
+# block, and 4 ps for the new routes). In run ct-02, repaired to 10 ps, hold read +2.5 ps on the extraction of the
+# new routes (the threshold-voltage ECO's figure, which equalled sign-off's in dc-11: +8.7 ps there), and flat timing
+# read -0.1 ps at FF on a scan input.
 export ECO_ROUTE_ALL = 1
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 15
 # Setup is repaired to 10 ps as well: repaired to 0 ps, the partition's worst path (+1.9 ps on the repair's own
 # parasitics) read -3.8 ps at sign-off once every net was routed again (run bg-07, release 1.0).
 export ECO_SETUP_MARGIN = 10
