@@ -295,7 +295,9 @@ The sign-off misses among them stand in ``signoff/pending`` with their figures, 
   hand-off is no release: the tree was dirty from the sign-off runs' ``--record``, and no ``--release`` sign-off
   run was made.
 - Flat timing (ft-09): the ``pix_*`` output minimum of ``u_group0`` at SS lies 6.4 ps outside the partition's
-  budget; its capturing register is clocked late behind a packer lane's clock gate, and flat hold is met there.
+  budget; its capturing register is clocked late behind a packer lane's clock gate, and flat hold is met there. The
+  top's flow now balances the gated branches; in the trial ct-02 (not signed off) that entry lay 17.6 ps inside, and
+  three others lay outside by up to 6.3 ps (``cfg_*`` output maximum of ``u_group2``).
 - Top hold buffers: 5,442 from the tree stage, 65 from global route and 80 from the ECO (dc-11; 5,483, 130 and 98
   in dc-10; 6,121 and 108 in dc-09; 5,616 and 98 in dc-08), from the 5% derates on an insertion delay that launch and capture do not share. A
   faster clock trunk lowered the insertion by 38 ps but not the count (ct-01).

@@ -29,6 +29,7 @@ bg-09    beamlet_group      make signoff (PASS)       0      0       +8.8   0   
 dc-10    drift_compensator  make signoff (FAIL)       0      0       +7.5   0        0     4,659
 bg-10    beamlet_group      make signoff (PASS)       0      0       +8.8   0        0     9,523
 dc-11    drift_compensator  make signoff (PASS)       0      0       +8.7   0        0     4,655
+ct-02    drift_compensator  ECO, trial (no sign-off)  0      0       +2.5   0        0     --
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
 Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
@@ -53,11 +54,16 @@ bg-09, dc-10 and ft-08 are one uninterrupted ``make signoff`` from a clean check
 pin's slew, with its cause (a register left on a trunk net of the tree) and the fix written after it.
 bg-10, dc-11 and ft-09 are one uninterrupted ``make signoff`` from a clean checkout of 7e82da3, in
 ``bg-10-dc-11-make-signoff.rst``: SIGNOFF PASS at both levels, with the tree stage's trunk-register step in the flow.
+ct-02 is the top from dc-11's synthesis netlist on bg-10's views with the tree stage's gated-branch step and the
+flow's fanout limit, through its ECO, final reports and flat timing (tables in ``flat/ct-02``, clock group tables in
+``clock_groups``), with the tree-stage runs t1 to t8 that shaped the step, in ``ct-02-gated-branches.rst``; it had
+no sign-off run, and its hold column is the threshold-voltage ECO's extracted figure.
 ft-01 is the flat timing of bg-04 and dc-03 and ft-02 that of bg-05 and dc-04, with their tables in ``flat/ft-01``
 and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ft-03 times ft-02's databases again with every endpoint
 of shift mode timed and measures the port budgets (``flat/ft-03``). vw-01 compares the partition's timing views with
 flat timing. ``signoff.csv`` holds the figures that the sign-off command recorded
-(``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02 and the routed layouts of bg-10 and dc-11:
+(``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02, the routed layouts of bg-10 and dc-11, and
+``ct-02_drift_compensator_routed_cells.png``:
 the ``*_routed.png`` pictures are the flow's own final routing images, the ``*_cells.png`` ones come from
 ``scripts/layout_picture.py``.
 

@@ -17,7 +17,10 @@ checks passed on the same databases: floorplan and size checks, the scan shift s
 levels, the top's func-mode scan proof, flat timing at SS and FF in every mode with every endpoint timed, and the
 hand-off. Two goals stay open in `signoff/pending`, the cell counts of both levels, which are about twice their
 estimates; one flat-timing budget entry lies outside the partition's budget (see Status). The hand-off of this run
-is not a release: its tree was dirty from the sign-off runs' `--record` (see Release).
+is not a release: its tree was dirty from the sign-off runs' `--record` (see Release). The top's flow has changed
+since: the tree stage balances the branches behind clock gates, the flow's SDC sets a fanout limit, and the top ECO
+repairs hold to 15 ps. The changes were judged in the trial ct-02 (the top rebuilt to flat timing, no sign-off run;
+see Status); no `make signoff` has run on them yet.
 
 ## Targets and results
 
@@ -66,13 +69,20 @@ reference register's arrival they had shrunk with the insertion delay (dc-09: -1
 
 Open and listed (the cell counts with their rows in `signoff/pending`, where sign-off judges them):
 - Flat timing (ft-09; ft-08 alike): the `pix_*` output minimum of `u_group0` at SS is 6.4 ps outside the
-  partition's budget (`u_group0/pix_data[22]`; 7.0 ps in ft-08), the only group and copy entry outside; flat hold is met on those paths. A scratch
-  STA session on ft-08's netlists, parasitics and func SDC at SS (not recorded) traced the entry to its capturing
-  register, `u_packer0/lane[2].data[22]`, which sits behind the lane's clock gate and two levels of the gated tree:
-  its clock arrives at 649.2 ps, 69 ps after `u_group0`'s own registers (reference 580.1 ps) and 79.5 ps after the
-  top's mean (569.7 ps at the ECO), where the budget's 20 ps hold margin was set when the top's tree was another
-  (ft-03). The path itself holds by +90.9 ps at SS in flat timing, +23.8 ps of budget margin at FF. The top's tree
-  does not balance the gated packer branches against the partitions' registers; the budget was not set again.
+  partition's budget (`u_group0/pix_data[22]`; 7.0 ps in ft-08), the only group and copy entry outside; flat hold
+  is met on those paths. Its capturing register, `u_packer0/lane[2].data[22]`, sits behind a packer lane's clock
+  gate, which the tree builder had put behind two of its delay buffers (66 ps at SS): four packer lanes arrived 36
+  to 38 ps after the top's mean (the project's clock group report, `make drift_compensator-clock-groups`, on dc-11's
+  extraction). Since 3ace7d5 the tree stage brings each gated branch towards the top's mean (`flow/common/cts_gates.tcl`);
+  in the trial ct-02 (the top rebuilt from dc-11's netlist, not signed off) the packer lanes ended -17.8 to +0.7 ps
+  from the mean, the gated groups -27.5 to +22.7 ps (dc-11: -37.2 to +38.2 ps) and the entry +17.6 ps inside its
+  budget. But ct-02's flat timing put three other entries outside: the `cfg_*` output maximum of `u_group2` by
+  6.3 ps, where the top's register-bank read path for `cfg_rdata[15]` is slow (weak cells over long wires) and
+  nothing in the top's constraints holds it to the partition's budget, since the top is timed against the
+  partition's views; the `pix_*` input maximum of `u_group1` by 4.7 ps; and the `cfg_*` output minimum of
+  `u_group0` at FF by 1.8 ps. Flat hold there read -0.1 ps at FF on `scan_in[7]`, which the top ECO's hold target
+  of 15 ps (ce548dd, not yet run to a routed database) is meant to cover. A limit in the top's flow that holds the
+  outside part of each partition port path to its budget is not written.
 - The top carries 5,442 hold buffers from its tree stage, 65 from global route and 80 from its ECO (dc-11; dc-10
   5,483, 130 and 98; 6,121
   and 108 in dc-09, whose tree stage added 200 ps of insertion; 5,616 and 98 in dc-08). They
@@ -99,14 +109,21 @@ Open and listed (the cell counts with their rows in `signoff/pending`, where sig
   which reads the extraction and changes no wire, mended that path in bg-09 (+12.8 ps), but a path that only a
   resize or a buffer can mend would need a second ECO round, and a second round on an ECO-written database stopped
   with RSZ-0074 in a dry run (record bg-07-dc-08), not looked into.
-- A row-buffer net of 68 loads (`u_row_buffer/net13911`, one BUFx16f over a 55 um column) reads its extracted slew
-  up to 11% above the flow's global-route estimate: the flow held it under 320 ps and it read 356 ps (dc-09) and
-  339 ps (dc-10) before the ECO. In dc-10 the ECO's slew repair, now with a 15% margin, mended it; the flow's 15%
-  margin did not reach it, because the excess comes from the wire's resistance to the far loads. A fanout or
-  length limit on such nets in the flow is not written.
+- A row-buffer net (`u_row_buffer/net13911` in dc-10, 68 loads; `u_row_buffer/_0042_` in dc-11, 81 loads of one
+  INVx8 over a 56 um memory column) read its extracted slew above the limit before the ECO in every run (356 ps in
+  dc-09, 339 ps in dc-10, 345.5 ps in dc-11), which only the ECO's slew repair mended: placement's repair read
+  198 ps on its estimate. Since a48c4ed the top's flow SDC sets a fanout limit of 64, and placement's repair builds
+  the net as a tree over column segments of 30 to 58 loads; in ct-02 the ECO found no slew or capacitance
+  violation (dc-11: 24, 23 of them on that net) and ran no repair_design (dc-11: 274 buffers).
 - The tree stage's estimate of the top's clock arrival differs from the extracted one (646.5 ps against 598.3 ps in
   dc-05), so the tree stage leaves hold and port-skew misses that only the ECO, which times the extracted layout with
-  sign-off's mean arrival, mends.
+  sign-off's mean arrival, mends. Its gated group offsets differ from the extracted ones by 9.0 ps (standard
+  deviation over the top's 126 groups, dc-11), and one delay buffer or buffer level moves a branch by 31 to 42 ps,
+  so the gated step leaves about 18 ps at the estimate (ct-02).
+- The top's root balancing stopped 15.0 ps late in ct-02 (at -9.1 ps, outside its 8 ps stop window, it took one
+  more 24 ps step); a 12 ps window was tried on the tree stage only and not kept, since it would move the
+  top's registers about 24 ps earlier against the partitions and the `cfg_*` output maximum of `u_group2` further
+  outside (record ct-02).
 - The 13-lag partition runs only the estimator case (`make bench-lags13`), on a copy of the RTL with that default,
   because the sign-off bench may not override parameters.
 
@@ -161,7 +178,8 @@ first target, as CI does (`mkdir build`). A whole `make signoff` wrote 9.6 GB th
   checks on them: `layout-beamlet_group`, then `layout-drift_compensator`, then `signoff-checks`, which ends with
   `make handoff`. It took about five hours at 12 threads (runs bg-07 and dc-08: the partition 1 h 49 min, the top
   2 h 13 min with its ECO stage, the checks 57 min; bg-08 and dc-09 took 5 h 15 min in all, bg-09 and dc-10 5 h 3
-  min, bg-10 and dc-11 5 h 33 min with a CI dry run beside the partition's flow). The top's detailed routing, and its ECO's, took 34 GB of memory:
+  min, bg-10 and dc-11 5 h 33 min with a CI dry run beside the partition's flow; with the top's flow of ct-02, whose
+  top took 3 h 18 min from floorplan to its final reports, reckon about six hours). The top's detailed routing, and its ECO's, took 34 GB of memory:
   on a machine of 47 GB, run nothing else beside it (a second sign-off run did not fit, and the kernel stopped the
   ECO). The thread counts are make variables, 8, 4 and 6 by default
   (`BEAMLET_GROUP_THREADS=12 DRIFT_COMPENSATOR_THREADS=12 SIGNOFF_CORES=12`). Start it so that it outlives the
