@@ -6,8 +6,7 @@ stage on a copy of dc-11's placed database (t1 to t7, 3 to 4 threads each, not r
 (t8), and one run of the top from
 dc-11's synthesis netlist on bg-10's views, floorplan to ECO, final reports and flat timing (ct-02, 12 threads, the
 thread count of ``make signoff``). No RTL and no partition input changed. ct-02 is a trial: its databases are not
-kept for a release, and its sign-off figures come from the flow's reports and the project's own checks, not from a
-sign-off run.
+kept for a release, and of the sign-off command only ``--only slack`` and ``--only clocks`` ran on them (below).
 
 The project's clock group report
 --------------------------------
@@ -177,6 +176,27 @@ So the change took the targeted entry 24 ps inside its budget and brought the pa
 but flat timing does not yet show every copy and port group inside its budget, and flat hold at FF is 0.1 ps short.
 Written after this run and not run to a routed database: the top's ECO repairs hold to 15 ps (ce548dd). Not written:
 a limit in the top's flow that holds the outside part of each partition port path to its budget.
+
+Sign-off, partial
+-----------------
+
+``signoff run signoff/drift_compensator.toml --only slack`` (own ``--out``, 2 cores, beside a CI dry run) on
+ct-02's final databases::
+
+    PASS  slack        54 of 54 items passed, 362 s
+    figures: period_ns=1 setup_slack_ns=0.037197 hold_slack_ns=0.002537
+
+Setup +37.2 ps and hold +2.5 ps, equal to the threshold-voltage ECO's figures (dc-11: +28.9 and +8.7 ps).
+
+``--only clocks`` (own ``--out``, 5 cores)::
+
+    PASS  clocks       24 of 24 items passed, 478 s
+
+Port-register skew 37.3 ps at SS (dc-11: 37.0 ps); clock slew 47.3 ps at TT at
+``u_register_bank/access_wdata[2]`` (dc-11: 26.1 ps; limit 60 ps), a register behind ``u_register_bank``'s access
+gate (whether the gated step changed that branch was not traced); the register spread that sign-off reports (``clock_skew_ns`` 0.0677)
+equals the clock group report's 67.7 ps. The other checks (DRC, LVS, power, IR, the logic checks) were not run on
+ct-02.
 
 Cost
 ----
