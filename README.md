@@ -80,7 +80,9 @@ Open and listed (the cell counts with their rows in `signoff/pending`, where sig
   6.3 ps, where the top's register-bank read path for `cfg_rdata[15]` is slow (weak cells over long wires) and
   nothing in the top's constraints holds it to the partition's budget, since the top is timed against the
   partition's views; the `pix_*` input maximum of `u_group1` by 4.7 ps; and the `cfg_*` output minimum of
-  `u_group0` at FF by 1.8 ps. Flat hold there read -0.1 ps at FF on `scan_in[7]`, which the top ECO's hold target
+  `u_group0` at FF by 1.8 ps. Sign-off's slack and clocks checks passed on ct-02's databases (hold +2.5 ps, port
+  skew 37.3 ps, clock slew 47.3 ps; the rest of sign-off was not run). Flat hold there read -0.1 ps at FF on
+  `scan_in[7]`, which the top ECO's hold target
   of 15 ps (ce548dd, not yet run to a routed database) is meant to cover. A limit in the top's flow that holds the
   outside part of each partition port path to its budget is not written.
 - The top carries 5,442 hold buffers from its tree stage, 65 from global route and 80 from its ECO (dc-11; dc-10
