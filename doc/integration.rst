@@ -6,11 +6,12 @@ copies of the hardened partition ``beamlet_group``, the row buffer and the mosai
 M9 with its own supply mesh. The chip therefore sees one rectangle with signal pins on its south, west and north
 edges and supply straps on M9 over the whole die. What the block does, and what is seen at its ports and registers,
 is in the Drift compensator specification and the Drift compensator interface. These notes add what a team needs to
-place the block in a chip. Each figure names the run that made it: bg-07 (partition), dc-08 (top) and ft-06 (flat
-timing) are the one ``make signoff`` from a clean checkout that the release carries; figures of earlier runs (bg-05,
-dc-04, ft-02 and others) stand where that run did not measure again.
+place the block in a chip. Each figure names the run that made it: bg-12 (partition), dc-13 (top) and ft-11 (flat
+timing) are the one ``make signoff`` from a clean checkout that release 1.1 carries; figures of earlier runs (bg-05,
+dc-04, bg-07, dc-08, ft-02 and others) stand where that run did not measure again.
 
-**The block is not signed off.** The misses that stand are listed under Open items below.
+**Release 1.1 is signed off**: SIGNOFF PASS at both levels in the release run and under ``--release`` on its
+databases. What stays open is listed under Open items below.
 
 Outline and pins
 ----------------
@@ -110,14 +111,14 @@ The 3% static drop is shared between the levels as the specification gives (sect
 =============================== ===================================== ============
 Level                           Static drop                           Run
 =============================== ===================================== ============
-partition, from its M6 pins     0.48% (3.34 mV)                       bg-07
-top, from the bump feed points  1.60% (11.2 mV) on VDD, 1.00% on VSS  dc-08
-both levels, on VDD             2.08%                                 bg-07, dc-08
+partition, from its M6 pins     0.48% (3.34 mV)                       bg-12
+top, from the bump feed points  1.60% (11.2 mV) on VDD, 1.00% on VSS  dc-13
+both levels, on VDD             2.08%                                 bg-12, dc-13
 =============================== ===================================== ============
 
 These drops do not include the package and bumps themselves. The power behind them is 57.2 mW for a partition (35.0
-mW of it in its six memories, bg-07) and 283.7 mW for the top with its four partitions (272.1 mW of it in macros,
-dc-08), at TT with the workload bench's activity. The memories are abstracts (see Views), so these power and drop
+mW of it in its six memories, bg-12) and 283.8 mW for the top with its four partitions (272.1 mW of it in macros,
+dc-13), at TT with the workload bench's activity. The memories are abstracts (see Views), so these power and drop
 figures are estimates.
 
 Clocks
@@ -134,16 +135,16 @@ Mean clock arrival at the registers behind each clock pin, in ps:
 =============================================== ======= ======= ======= =====
 From, to                                        SS      TT      FF      Run
 =============================================== ======= ======= ======= =====
-top ``clk`` pin, the top's registers            567.7   423.8   340.7   dc-08
-top ``reg_clk`` pin, its registers              625.3   461.9   364.1   dc-08
-partition ``clk`` pin, its registers (views)    298.9   224.3   181.9   bg-07
-partition ``clk`` pin, its registers (sign-off) 339.1   248.3   197.2   bg-07
+top ``clk`` pin, the top's registers            585.0   437.8   353.1   dc-13
+top ``reg_clk`` pin, its registers              644.6   475.9   374.7   dc-13
+partition ``clk`` pin, its registers (views)    299.3   224.7   182.3   bg-12
+partition ``clk`` pin, its registers (sign-off) 339.8   248.8   197.6   bg-12
 =============================================== ======= ======= ======= =====
 
 The sign-off figures include the SDC's driving cell at the pin (BUFx2_ASAP7_75t_R). The views leave it out, because
 the level above times its own drivers, and their figures are the ``*.insertion`` files and the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the partition's Liberty views. The registers on port
-paths stand within 32.6 ps of the mean at the top in func mode (dc-08) and 22.0 ps in the partition (bg-07).
+paths stand within 36.1 ps of the mean at the top in func mode (dc-13) and 21.7 ps in the partition (bg-12).
 
 A partition expects its ``clk`` pin to be driven early by its own insertion delay, so that its registers meet the
 registers around it. Its port budgets count from the mean arrival at its registers. The pin loads 7.5 fF at SS and
@@ -282,28 +283,30 @@ or has an empty cell that is not a memory. The commit is that of
 the checkout at hand-off. ``make signoff`` writes the hand-off as its last step, so there it is the run's commit,
 and ``commits_after_synthesis`` shows where the databases are older than the sources. Sign-off lists the sha256 of
 its input files in its ``report.json``, so each GDS and view can be matched to the sign-off run that judged it. The
-hand-off of the release was written by ``make handoff`` at commit 368d671, from the build folder of bg-07 and dc-08,
-after the run's own hand-off step had failed on the views' log lines (see the run record); no input of either level
-changed between the build and the hand-off.
+hand-off of release 1.1 was written by ``make handoff`` at commit 9951afd from a clean tree, on the build folder
+of bg-12 and dc-13 (one uninterrupted ``make signoff`` from a clean checkout of 2b807e3); ``commits_after_synthesis``
+is empty at both levels, and ``manifest.json`` has sha256
+``db6a7c87f611d38e7d4b5e0f86f1bac5ceaed19ffe065f793b41079f7840eff8``. Its views are that run's: the GDS, netlist
+and SPEF of both levels, the partition's LEF and its Liberty views at SS, TT and FF (byte for byte those of bg-10
+and bg-11), both levels' SDCs, and ft-11's flat timing tables. The hand-off of release 1.0 was written at 368d671
+from the build folder of bg-07 and dc-08.
 
 Open items
 ----------
 
 The sign-off misses among them stand in ``signoff/pending`` with their figures, and all are in the README's status.
 
-- Both levels of the latest run give SIGNOFF PASS (bg-10, dc-11, one uninterrupted ``make signoff``). Its
-  hand-off is no release: the tree was dirty from the sign-off runs' ``--record``, and no ``--release`` sign-off
-  run was made.
-- Flat timing (ft-09): the ``pix_*`` output minimum of ``u_group0`` at SS lies 6.4 ps outside the partition's
-  budget; its capturing register is clocked late behind a packer lane's clock gate, and flat hold is met there. The
-  top's flow now balances the gated branches; in the trial ct-02 (not signed off) that entry lay 17.6 ps inside, and
-  three others lay outside by up to 6.3 ps (``cfg_*`` output maximum of ``u_group2``).
-- Top hold buffers: 5,442 from the tree stage, 128 from global route (the log line counts 65) and 80 from the ECO (dc-11; 5,483, 130 and 98
-  in dc-10; 6,121 and 108 in dc-09; 5,616 and 98 in dc-08), from the 5% derates on an insertion delay that launch and capture do not share. A
-  faster clock trunk lowered the insertion by 38 ps but not the count (ct-01).
+- Flat timing (ft-11): the ``pix_*`` input maximum of ``u_group1`` at SS lies 9.3 ps outside the partition's
+  budget (``pix_ready``), the only one of 112 group and copy entries outside; flat setup is met there. The top is
+  timed against the partition's views, and nothing in the top's flow holds the outside part of a partition port
+  path to the partition's budget. The least margin inside is +6.3 ps (``cfg_*`` output minimum of ``u_group0`` at
+  FF).
+- Top hold buffers: 5,053 from the tree stage, 937 from global route and 1,418 from the ECO (dc-13, counted in the
+  databases; dc-11 5,442, 128 and 80), from the 5% derates on an insertion delay that launch and capture do not
+  share. A faster clock trunk lowered the insertion by 38 ps but not the count (ct-01).
 - In func mode the top's scan inputs get a second cycle for setup (they are not read there); the route from the
   north edge to a south partition's scan pin takes about the whole cycle that their 550 ps budget leaves (dc-07,
   dc-08). The flow's SDC gives them the same cycle.
-- Size: 51,964 cells per partition without buffers (bg-10) and 32,416 at the top (dc-11), about twice the
+- Size: 51,964 cells per partition without buffers (bg-12) and 34,258 at the top (dc-13), about twice the
   estimates, with the die grown to the outline that the specification gives.
 - The memories are abstracts, and the top has no LEF or Liberty view (see Views).

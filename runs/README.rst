@@ -32,6 +32,8 @@ dc-11    drift_compensator  make signoff (PASS)       0      0       +8.7   0   
 ct-02    drift_compensator  ECO, trial (no sign-off)  0      0       +2.5   0        0     --
 bg-11    beamlet_group      make signoff (PASS)       0      0       +8.8   0        0     9,523
 dc-12    drift_compensator  make signoff (FAIL)       0      0       +3.0   0        0     4,757
+bg-12    beamlet_group      make signoff (PASS)       0      0       +8.8   0        0     9,523
+dc-13    drift_compensator  make signoff (PASS)       0      0       +9.7   0        0     4,790
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
 Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
@@ -65,13 +67,16 @@ bg-11, dc-12 and ft-10 are one uninterrupted ``make signoff`` from a clean check
 data slew limit on one net at FF (eight pins up to 327.1 ps), which the ECO's routing of every net raised from
 269.1 ps; the fix written after it; no release was cut. Its hold buffers are counted in the databases, as are
 ct-02's there.
+bg-12, dc-13 and ft-11 are one uninterrupted ``make signoff`` from a clean checkout of 2b807e3, the second release
+run of 1.1, in ``bg-12-dc-13-make-signoff.rst``: SIGNOFF PASS at both levels with the top ECO's near-miss slew
+repair, the ``--release`` runs on its databases and the hand-off from a clean tree.
 ft-01 is the flat timing of bg-04 and dc-03 and ft-02 that of bg-05 and dc-04, with their tables in ``flat/ft-01``
 and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ft-03 times ft-02's databases again with every endpoint
 of shift mode timed and measures the port budgets (``flat/ft-03``). vw-01 compares the partition's timing views with
 flat timing. ``signoff.csv`` holds the figures that the sign-off command recorded
 (``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02, the routed layouts of bg-10 and dc-11,
-``ct-02_drift_compensator_routed_cells.png``, ``bg-11_beamlet_group_routed_cells.png`` and
-``dc-12_drift_compensator_routed_cells.png``:
+``ct-02_drift_compensator_routed_cells.png``, ``bg-11_beamlet_group_routed_cells.png`` (bg-12's is byte for
+byte the same), ``dc-12_drift_compensator_routed_cells.png`` and ``dc-13_drift_compensator_routed_cells.png``:
 the ``*_routed.png`` pictures are the flow's own final routing images, the ``*_cells.png`` ones come from
 ``scripts/layout_picture.py``.
 

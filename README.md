@@ -5,27 +5,22 @@ inspector and assembles the corrected lines into mosaic rows. It is built in ASA
 hardened partition `beamlet_group` (eight beamlets, six 256 x 64 memories) placed four times, and the top
 `drift_compensator` with the row buffer (four 256 x 256 memories), the mosaic assembler and the register block.
 
-<img src="runs/pictures/drift_compensator_routed_cells.png" alt="routed top" width="300">
+<img src="runs/pictures/dc-13_drift_compensator_routed_cells.png" alt="routed top" width="300">
 
-Routed top (run dc-11): the four partitions (blue) at the corners, the row buffer's four memories (orange) on the
+Routed top (run dc-13): the four partitions (blue) at the corners, the row buffer's four memories (orange) on the
 spine, the top's logic around them.
 
-**Both levels give SIGNOFF PASS** in one uninterrupted `make signoff` from a clean checkout of commit 7e82da3
-(runs bg-10, dc-11 and ft-09; the clone was moved during the run to eff8967, which changes `signoff/pending` and
-documents only): the partition with 28 checks passed, the top with 29, `levels` among them. The project's own
-checks passed on the same databases: floorplan and size checks, the scan shift simulation of every chain at both
-levels, the top's func-mode scan proof, flat timing at SS and FF in every mode with every endpoint timed, and the
-hand-off. Two goals stay open in `signoff/pending`, the cell counts of both levels, which are about twice their
-estimates; one flat-timing budget entry lies outside the partition's budget (see Status). The hand-off of this run
-is not a release: its tree was dirty from the sign-off runs' `--record` (see Release).
-
-**The release run of 1.1 failed at the top.** One uninterrupted `make signoff` from a clean checkout of 33adaeb
-(runs bg-11, dc-12 and ft-10), with the top's tree stage balancing the branches behind clock gates, a fanout limit
-in the top's flow SDC and the top ECO's hold target of 15 ps: the partition repeats bg-10 (SIGNOFF PASS, 28
-passed); the top fails `electrical` only (SIGNOFF FAIL, 28 passed): eight loads of one net in
-`u_mosaic_assembler` read up to 327.1 ps of slew at FF against 320 ps, after the ECO routed every net again
-(269.1 ps before it). The ECO's fix (it repairs every slew within 25% of its limit at the top) is written and not
-yet run. No `--release` run was made and release 1.1 is not cut; see Status.
+**Release 1.1 is signed off.** One uninterrupted `make signoff` from a clean checkout of commit 2b807e3 (runs
+bg-12, dc-13 and ft-11; record bg-12-dc-13-make-signoff) gives SIGNOFF PASS at both levels, the partition with 28
+checks passed and the top with 29, and `signoff run signoff/NAME.toml --release` on its databases, from a clean
+checkout of 9951afd, gives SIGNOFF PASS at both levels (29 and 30 passed, `record` and `levels` among them). The
+hand-off was written by `make handoff` from a clean tree at 9951afd (see Release). The project's own checks passed
+on the same databases: floorplan and size checks, the scan shift simulation of every chain at both levels, the
+top's func-mode scan proof, and flat timing at SS and FF in every mode with every endpoint timed. Two of the project's
+own rows stay open in `signoff/pending`, the cell counts of both levels, which are about twice their estimates
+(`--release` printed nothing on them), and one
+flat-timing budget entry lies 9.3 ps outside the partition's budget (see Status). The first release run of 1.1
+(bg-11, dc-12, from 33adaeb) failed at the top on one net's slew; the ECO's fix (cab648e) is in this run.
 
 ## Targets and results
 
@@ -33,24 +28,24 @@ Figures name the run that made them (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +11.1 ps (the divider path +12.8 ps after the threshold-voltage ECO); top +28.9 ps (the top's scan inputs take two cycles in func mode, where they are not read); flat: see ft-09 below | bg-10, dc-11 |
-| hold at FF, TT, SS | slack >= 0 | partition +8.8 / +15.1 / +24.5 ps; top +8.7 / +15.8 / +13.5 ps | bg-10, dc-11 |
-| clock slew at TT | at most 60 ps | partition 43.7 ps; top 26.1 ps (dc-10: 184.4 ps on one register left on a trunk net of the tree) | bg-10, dc-11 |
-| data slew | at most 320 ps | no pin over at either level (dc-09 had 17 at FF); dc-12: 8 pins of one net at FF, up to 327.1 ps | bg-10, dc-11, dc-12 |
-| port-register skew | within 50 ps of the mean | partition 21.7 ps at SS; top 37.0 ps at SS | bg-10, dc-11 |
-| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.4% after routing (111.24 x 224.64 um core) | bg-10 |
-| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-11 |
-| SLVT share | at most 32% per level | partition 5.8%, top 16.5% | bg-10, dc-11 |
-| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-10, dc-11 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.48%; top 1.60% (from the bump sources) | bg-10, dc-11 |
-| power at TT, workload | -- | partition 57.2 mW; top 283.7 mW, the four partitions and the row buffer's memories included | bg-10, dc-11 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +11.1 ps (the divider path, after the threshold-voltage ECO); top +29.2 ps (the top's scan inputs take two cycles in func mode, where they are not read); flat: see ft-11 below | bg-12, dc-13 |
+| hold at FF, TT, SS | slack >= 0 | partition +8.8 / +15.1 / +24.5 ps; top +9.7 / +16.2 / +28.6 ps | bg-12, dc-13 |
+| clock slew at TT | at most 60 ps | partition 43.7 ps; top 48.3 ps (dc-10: 184.4 ps on one register left on a trunk net of the tree) | bg-12, dc-13 |
+| data slew | at most 320 ps | no pin over at either level; the top's worst 267.3 ps at SS (dc-12: 8 pins of one net at FF, up to 327.1 ps) | bg-12, dc-13 |
+| port-register skew | within 50 ps of the mean | partition 21.7 ps at SS; top 36.1 ps at SS | bg-12, dc-13 |
+| partition outline and utilization | 2:1, 53% at the start | 2.000, 55.4% after routing (111.24 x 224.64 um core) | bg-12 |
+| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-13 |
+| SLVT share | at most 32% per level | partition 5.8%, top 15.8% | bg-12, dc-13 |
+| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level | bg-12, dc-13 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.48%; top 1.60% (from the bump sources) | bg-12, dc-13 |
+| power at TT, workload | -- | partition 57.2 mW; top 283.8 mW, the four partitions and the row buffer's memories included | bg-12, dc-13 |
 | eight updates after a line | at most 128 cycles | 81 cycles | partition bench, workload |
 | partition line time | at most 4,224 cycles | 4,102 cycles | partition bench, workload |
 | mosaic row time | at most 4,224 cycles | 2,063 cycles | top bench, workload |
-| cells per partition | about 26,000 (ceiling 52,000) | 51,964 without buffers (floorplan check; sign-off counts 50,870 without buffers and ties) | bg-10 |
-| cells at the top | about 15,000 (ceiling 30,000) | 32,416 routed (22,468 without buffers and ties; 5,442 hold buffers from the tree stage, 128 from global route and 80 from the ECO, counted in the databases) | dc-11 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | bg-10, dc-11 |
-| flat timing, per partition port group | -- | every endpoint timed in every mode; setup +17.3 ps at SS, hold +8.7 ps at FF; one group and copy entry outside its partition budget (`u_group0` `pix_*` output minimum at SS, by 6.4 ps; ft-08 7.0 ps) | ft-09 |
+| cells per partition | about 26,000 (ceiling 52,000) | 51,964 without buffers (floorplan check; sign-off counts 50,870 without buffers and ties) | bg-12 |
+| cells at the top | about 15,000 (ceiling 30,000) | 34,258 routed (22,482 without buffers by the floorplan check, 21,977 without buffers and ties by sign-off's count; 5,053 hold buffers from the tree stage, 937 from global route and 1,418 from the ECO, counted in the databases) | dc-13 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 97.9%, 29 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | bg-12, dc-13 |
+| flat timing, per partition port group | -- | every endpoint timed in every mode; setup +17.3 ps at SS, hold +7.3 ps at FF; one of 112 group and copy entries outside its partition budget (`u_group1` `pix_*` input maximum at SS, by 9.3 ps); the least margin inside +6.3 ps | ft-11 |
 
 ## Status
 
@@ -58,48 +53,42 @@ The RTL is frozen (specification, section RTL freeze): no RTL change has been ma
 
 Closed: the specification, interface and review table; the reference model (73 tests); both benches pass every run
 on the RTL, with coverage and mutants above their bars; the four-state reset simulation; the scan shift simulation
-of all 8 partition chains and all 40 top chains on the final netlists (bg-10, dc-11); the top's func-mode scan proof
-(dc-11); the port budget set again from flat timing (specification, Partition port budget); the partition's timing
+of all 8 partition chains and all 40 top chains on the final netlists (bg-12, dc-13); the top's func-mode scan proof
+(dc-13); the port budget set again from flat timing (specification, Partition port budget); the partition's timing
 views, which read every boundary path within 2.5 ps of flat timing (vw-01); the top's scan chains split by clock
 (chain 0 holds the 87 `reg_clk` flops), with no lockup latch needed; the ECO stage and the threshold-voltage ECO
-after it as scripted stages of `make signoff` at both levels (bg-10, dc-11, uninterrupted); the sign-off of both
-levels (bg-10 and dc-11, SIGNOFF PASS, in one uninterrupted `make signoff`); the project's floorplan and size checks
-on the routed databases (bg-10, dc-11); the top's registers all on leaf nets of the clock tree (the tree stage's
-trunk-register step, dc-11).
-Flat timing of the latest databases (ft-09) times every endpoint in every mode and meets setup (+17.3 ps at SS) and
-hold (+8.7 ps at FF) everywhere; one port group entry misses its partition budget (`u_group0` `pix_*` output minimum
-at SS, by 6.4 ps), where flat hold is met. The hand-off views of the latest run pass `make handoff` (29 files);
-release 1.0's are those of bg-07 and dc-08. The `rst_n` and `reg_rst_n` bounds count from the clock's source edge since 1f20848; counted from the
+after it as scripted stages of `make signoff` at both levels (bg-12, dc-13, uninterrupted); the sign-off of both
+levels (bg-12 and dc-13, SIGNOFF PASS, in one uninterrupted `make signoff`, and SIGNOFF PASS under `--release` on
+its databases); the project's floorplan and size checks on the routed databases (bg-12, dc-13); the top's registers
+all on leaf nets of the clock tree (the tree stage's trunk-register step); the top's gated clock branches balanced
+against the registers around them (the tree stage's gated-branch step: gated group means -25.2 to +24.7 ps from the
+mean at SS, dc-13); the data slew limit at the top after the ECO's routing of every net (the ECO repairs slews within
+25% of the limit, dc-13).
+Flat timing of the latest databases (ft-11) times every endpoint in every mode and meets setup (+17.3 ps at SS) and
+hold (+7.3 ps at FF) everywhere; one port group entry misses its partition budget (see below). The hand-off of
+release 1.1 passes `make handoff` from a clean tree (29 files); release 1.0's views are those of bg-07 and dc-08.
+The `rst_n` and `reg_rst_n` bounds count from the clock's source edge since 1f20848; counted from the
 reference register's arrival they had shrunk with the insertion delay (dc-09: -185.4 ps).
 
 Open and listed (the cell counts with their rows in `signoff/pending`, where sign-off judges them):
-- The release run of 1.1 (bg-11, dc-12, ft-10; record bg-11-dc-12-make-signoff): the top fails sign-off's data
-  slew limit at FF on `u_mosaic_assembler/net5195` (59 loads of one BUFx10, up to 327.1 ps), which the top ECO read
-  at 269.1 ps before it routed every net again and so did not repair. Since then the ECO repairs every slew within
-  `ECO_SLEW_MARGIN` of its limit, 25% at the top (not yet run). In the same run flat hold at FF is -1.1 ps on
-  `scan_in[7]` to `u_pipeline3/cfg_wdata_1[25]` (sign-off +3.0 ps on that path), and four budget entries lie outside
-  by up to 10.3 ps (`pix_*` input maximum of `u_group1`); the `pix_*` output minimum of `u_group0` is 15.4 ps
-  inside. The ECO's 15 ps hold target added 1,267 buffers (ct-02: 378 at 10 ps) for 0.5 ps more extracted hold.
-- Flat timing (ft-09; ft-08 alike): the `pix_*` output minimum of `u_group0` at SS is 6.4 ps outside the
-  partition's budget (`u_group0/pix_data[22]`; 7.0 ps in ft-08), the only group and copy entry outside; flat hold
-  is met on those paths. Its capturing register, `u_packer0/lane[2].data[22]`, sits behind a packer lane's clock
-  gate, which the tree builder had put behind two of its delay buffers (66 ps at SS): four packer lanes arrived 36
-  to 38 ps after the top's mean (the project's clock group report, `make drift_compensator-clock-groups`, on dc-11's
-  extraction). Since 3ace7d5 the tree stage brings each gated branch towards the top's mean (`flow/common/cts_gates.tcl`);
-  in the trial ct-02 (the top rebuilt from dc-11's netlist, not signed off) the packer lanes ended -17.8 to +0.7 ps
-  from the mean, the gated groups -27.5 to +22.7 ps (dc-11: -37.2 to +38.2 ps) and the entry +17.6 ps inside its
-  budget. But ct-02's flat timing put three other entries outside: the `cfg_*` output maximum of `u_group2` by
-  6.3 ps, where the top's register-bank read path for `cfg_rdata[15]` is slow (weak cells over long wires) and
-  nothing in the top's constraints holds it to the partition's budget, since the top is timed against the
-  partition's views; the `pix_*` input maximum of `u_group1` by 4.7 ps; and the `cfg_*` output minimum of
-  `u_group0` at FF by 1.8 ps. Sign-off's slack and clocks checks passed on ct-02's databases (hold +2.5 ps, port
-  skew 37.3 ps, clock slew 47.3 ps; the rest of sign-off was not run). Flat hold there read -0.1 ps at FF on
-  `scan_in[7]`, which the top ECO's hold target
-  of 15 ps (ce548dd, not yet run to a routed database) is meant to cover. A limit in the top's flow that holds the
-  outside part of each partition port path to its budget is not written.
-- The top carries 5,442 hold buffers from its tree stage, 128 from global route (the log line counts 65) and 80 from its ECO (dc-11; dc-10
-  5,483, 130 and 98; 6,121
-  and 108 in dc-09, whose tree stage added 200 ps of insertion; 5,616 and 98 in dc-08). They
+- Flat timing (ft-11): one of 112 group and copy entries lies outside its partition budget, the `pix_*` input
+  maximum of `u_group1` at SS by 9.3 ps (`pix_ready`; ft-10 10.3 ps, ct-02 4.7 ps); flat setup is met on it. The
+  top is timed against the partition's views, and no limit in the top's flow holds the outside part of a partition
+  port path to the partition's budget; such a limit is not written. The entries that lay outside before lie inside:
+  the `pix_*` output minimum of `u_group0` +13.7 ps (ft-09 -6.4 ps, behind a packer lane's clock gate; the tree
+  stage has balanced the gated branches since 3ace7d5), the `cfg_*` output maximum of `u_group2` and the `cfg_*`
+  output minima of `u_group0` and `u_group1` (ft-10 -5.9, -0.1 and -0.1 ps). The least margin inside is +6.3 ps.
+- Flat hold on a top input can read a few ps below sign-off's, because the flat session chooses another reference
+  register for the input budgets: in ft-10 `scan_in[7]` to `u_pipeline3/cfg_wdata_1[25]` read -1.1 ps flat and
+  +3.0 ps at sign-off, and the 4.1 ps between them is the difference of the two reference registers' arrivals
+  (record bg-12-dc-13-make-signoff). In ft-11 flat hold is +7.3 ps at FF and sign-off's +9.7 ps.
+- The first release run of 1.1 (bg-11, dc-12, ft-10, from 33adaeb) failed sign-off's data slew limit at the top on
+  one net, which the ECO's routing of every net had raised from 269.1 to 327.1 ps; the ECO repairs slews within 25%
+  of the limit since cab648e, and the second run (bg-12, dc-13) passes.
+- The top carries 5,053 hold buffers from its tree stage, 937 from global route and 1,418 from its ECO (dc-13,
+  counted in the databases; dc-11 5,442, 128 and 80; dc-10 5,483, 130 and 98; 6,121 and 108 in dc-09, whose tree
+  stage added 200 ps of insertion; 5,616 and 98 in dc-08). The ECO's 15 ps hold target gave 9.7 ps at sign-off in
+  dc-13 (3.0 ps in dc-12). They
   come from the 5% derates on clock paths that launch and capture do not share: an input's budget counts from the
   reference register's early arrival, and the capturing register's late arrival is about 10% of the whole insertion
   delay later, with no reconvergence credit. Three trials of a faster clock trunk (ct-01) lowered the insertion by
@@ -128,7 +117,9 @@ Open and listed (the cell counts with their rows in `signoff/pending`, where sig
   dc-09, 339 ps in dc-10, 345.5 ps in dc-11), which only the ECO's slew repair mended: placement's repair read
   198 ps on its estimate. Since a48c4ed the top's flow SDC sets a fanout limit of 64, and placement's repair builds
   the net as a tree over column segments of 30 to 58 loads; in ct-02 the ECO found no slew or capacitance
-  violation (dc-11: 24, 23 of them on that net) and ran no repair_design (dc-11: 274 buffers).
+  violation (dc-11: 24, 23 of them on that net) and ran no repair_design (dc-11: 274 buffers); dc-12 and dc-13
+  alike found none at the ECO's input, and sign-off's worst slew at the top in dc-13 is 267.3 ps at SS, on a
+  row-buffer pin.
 - The tree stage's estimate of the top's clock arrival differs from the extracted one (646.5 ps against 598.3 ps in
   dc-05), so the tree stage leaves hold and port-skew misses that only the ECO, which times the extracted layout with
   sign-off's mean arrival, mends. Its gated group offsets differ from the extracted ones by 9.0 ps (standard
@@ -192,8 +183,9 @@ first target, as CI does (`mkdir build`). A whole `make signoff` wrote 9.6 GB th
   checks on them: `layout-beamlet_group`, then `layout-drift_compensator`, then `signoff-checks`, which ends with
   `make handoff`. It took about five hours at 12 threads (runs bg-07 and dc-08: the partition 1 h 49 min, the top
   2 h 13 min with its ECO stage, the checks 57 min; bg-08 and dc-09 took 5 h 15 min in all, bg-09 and dc-10 5 h 3
-  min, bg-10 and dc-11 5 h 33 min with a CI dry run beside the partition's flow; with the top's flow of ct-02, whose
-  top took 3 h 18 min from floorplan to its final reports, reckon about six hours). The top's detailed routing, and its ECO's, took 34 GB of memory:
+  min, bg-10 and dc-11 5 h 33 min with a CI dry run beside the partition's flow, bg-11 and dc-12 6 h 5 min, bg-12 and
+  dc-13 4 h 36 min; with the top's flow of ct-02, whose
+  top took 3 h 18 min from floorplan to its final reports, reckon about six hours). The top's detailed routing, and its ECO's, took up to 35 GB of memory (dc-13's ECO route):
   on a machine of 47 GB, run nothing else beside it (a second sign-off run did not fit, and the kernel stopped the
   ECO). The thread counts are make variables, 8, 4 and 6 by default
   (`BEAMLET_GROUP_THREADS=12 DRIFT_COMPENSATOR_THREADS=12 SIGNOFF_CORES=12`). Start it so that it outlives the
@@ -231,9 +223,18 @@ checkout of it wrote: GDS, netlist and SPEF of both levels, the partition's LEF 
 typical and fast corners, the SDCs of both levels, and the flat timing tables at SS and FF. Its figures are those of
 that run, recorded in `runs/` and in the table of targets above, and its status is that of `signoff/pending`.
 
-| release | figures from runs | commit of the build, of the hand-off | `manifest.json` sha256 |
-|---|---|---|---|
-| 1.0 | bg-07, dc-08, ft-06 | 6e9bd28, 368d671 | `ee06988a555e8a6d2bafb42707f4e0b0de4e2c5f1f582b8a8e0653388aab18d5` |
+| release | figures from runs | commit of the build, of the hand-off | `manifest.json` sha256 | `--release`: partition, top |
+|---|---|---|---|---|
+| 1.0 | bg-07, dc-08, ft-06 | 6e9bd28, 368d671 | `ee06988a555e8a6d2bafb42707f4e0b0de4e2c5f1f582b8a8e0653388aab18d5` | SIGNOFF FAIL (slack), SIGNOFF FAIL (levels) |
+| 1.1 | bg-12, dc-13, ft-11 | 2b807e3, 9951afd | `db6a7c87f611d38e7d4b5e0f86f1bac5ceaed19ffe065f793b41079f7840eff8` | SIGNOFF PASS (29 passed), SIGNOFF PASS (30 passed) |
+
+Release 1.1 is the commit that records it (tag `release-1.1`); later commits are not part of it. Its databases were
+built by one uninterrupted `make signoff` from a clean checkout of 2b807e3, with an empty `HOME` and its own build
+folder. The commits after 2b807e3 up to the release change `runs/signoff.csv` (9951afd, the figures that the run's
+`--record` wrote), records, documents and the wording of the two rows of `signoff/pending`, and no input of either
+level (the manifest lists no commit after either level's synthesis). The `--release` runs and the hand-off ran
+from a clean checkout of 9951afd on the run's build folder, each sign-off run with its own `--out`
+(`build/signoff/release_bg`, then `build/signoff/release_dc`, whose `levels` check read the first).
 
 Release 1.0 is commit d8cb5bf (tag `release-1.0`); later commits are not part of it. Its databases were built by `make signoff` from a clean checkout
 of 6e9bd28; the commits after it up to the release change documents, `signoff/pending`, the recorded figures and
