@@ -6,11 +6,12 @@ One ``make signoff`` from a fresh clone of commit 2b807e3, with an empty ``HOME`
 the partition to GDS and its views (bg-12), the top on those views to GDS with its ECO stages (dc-13), then
 ``signoff-checks`` (the sign-off command on both levels, the final reports, the scan shift simulations, the top's
 func-mode scan proof, flat timing, ft-11, and the hand-off). The clone stayed at 2b807e3 for the whole run. Beside
-the partition's synthesis and placement (17:47 to 18:17), three scratch jobs ran at lower priority on three other
-cores, on the build folder of bg-11 and dc-12 (below: a ``--release`` run of the partition, the ECO dry run, and a
-one-thread STA session that read ``sta::max_slew_check_slack_limit`` on dc-12's final database, -2.2%); during the
-top's sign-off run, one-thread database counts of its hold buffers. Nothing ran beside either level's detailed route
-or its ECO's route.
+the partition's flow from synthesis into the first ten minutes of its detailed route (17:46 to 18:14), three
+scratch jobs ran at lower priority on three other cores, on the build folder of bg-11 and dc-12 (below: a
+``--release`` run of the partition, the ECO dry run, and a one-thread STA session that read
+``sta::max_slew_check_slack_limit`` on dc-12's final database, -2.2%); during the top's sign-off run, one-thread
+database counts of its hold buffers ran beside it. Nothing ran beside the top's detailed route or its ECO's route,
+nor beside the partition's ECO route.
 
 Against bg-11 and dc-12 (commit 33adaeb) the run's inputs differ in one commit, cab648e: the top ECO counts a slew
 within ``ECO_SLEW_MARGIN`` of its limit as a miss (``flow/common/eco.tcl``, ``FLW-0992``), and the top's margin is
@@ -144,9 +145,10 @@ ft-10 read -1.1 ps of hold at FF on ``scan_in[7]`` to ``u_pipeline3/cfg_wdata_1[
 ``timing/func/FF/hold.rpt`` and ``effective.sdc`` on dc-12): the input's minimum budget counts from a reference
 register, and the two runs choose different ones. Sign-off's SDC takes ``u_register_bank/beamlet[13].width[1]``,
 whose clock arrives at 330.6 ps; flat timing sources the same SDC in a session with all five netlists and
-chooses ``u_pipeline1/data_2[20]``, at 326.5 ps. Arrival is 416.5 and 412.4 ps, the required time 413.5 ps in both: the 4.1 ps between them is the
-reference arrival alone. Which registers the flat session's mean counts was not read. In ft-11 the same
-input's worst hold at FF is no longer the design's worst (that is +7.3 ps on ``det3_data[5]``).
+chooses ``u_pipeline1/data_2[20]``, at 326.5 ps. Arrival is 416.5 and 412.4 ps, the required time 413.5 ps in
+both: the 4.1 ps between them is the reference arrival alone. Which registers the flat session's mean counts was
+not read. In ft-11 the design's worst hold at FF is +7.3 ps, on ``det3_data[5]``; ``scan_in[7]`` was not read
+there.
 
 Before and after
 ----------------
