@@ -228,7 +228,7 @@ that run, recorded in `runs/` and in the table of targets above, and its status 
 | 1.0 | bg-07, dc-08, ft-06 | 6e9bd28, 368d671 | `ee06988a555e8a6d2bafb42707f4e0b0de4e2c5f1f582b8a8e0653388aab18d5` | SIGNOFF FAIL (slack), SIGNOFF FAIL (levels) |
 | 1.1 | bg-12, dc-13, ft-11 | 2b807e3, 9951afd | `db6a7c87f611d38e7d4b5e0f86f1bac5ceaed19ffe065f793b41079f7840eff8` | SIGNOFF PASS (29 passed), SIGNOFF PASS (30 passed) |
 
-Release 1.1 is the commit tagged `release-1.1`; later commits are not part of it. Its databases were
+Release 1.1 is commit 399355c (tag `release-1.1`); later commits are not part of it. Its databases were
 built by one uninterrupted `make signoff` from a clean checkout of 2b807e3, with an empty `HOME` and its own build
 folder. The commits after 2b807e3 up to the release change `runs/signoff.csv` (9951afd, the figures that the run's
 `--record` wrote), records, documents and the wording of the two rows of `signoff/pending`, and no input of either
