@@ -47,6 +47,7 @@
       "+test=backpressure",
       "+test=stall1",
       "+test=stall3",
+      "+test=history",
       "+test=framing",
       "+test=registers",
       "+test=reset"

@@ -71,6 +71,7 @@
       "+test=resetline",
       "+test=framing",
       "+test=oddsubfield",
+      "+test=lostend",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",

@@ -226,8 +226,13 @@ The queue holds the records of up to three lines behind the ``est_`` port. A lin
 record is ready, fewer than three lines have records in the queue. A line leaves the queue when its eighth record
 is accepted. A line that finds no room has its eight records discarded and counted (``DROPPED_LINES``). The port
 still sends eight fill records for it in its place. The port therefore sends exactly eight records for every line,
-in line order, so that records and pixel lines stay paired. The count of dropped lines not yet sent saturates at
-65,535, beyond which the pairing is lost. Queueing never delays an update.
+in line order, so that records and pixel lines stay paired. Queueing never delays an update.
+
+Both ports keep every line while at most 65,535 lines have been started and not yet sent at the port. Within that
+backlog the ``est_`` port sends fill records for each dropped line, and the pixel port sends each lost line as fill
+words with its own first flag (Output stalls and overrun), so that records and pixel lines stay paired. The first
+flags of the lines not yet sent are kept for up to 64 sub-field starts. Beyond 65,535 lines the pairing is lost, and
+beyond 64 sub-field starts a lost line that starts a sub-field can be sent without its flag.
 
 Resampler
 ---------
@@ -332,10 +337,19 @@ Every other column holds ``FILL``. A row of full width (32 x 512 pixels) is 2,04
 2,070 cycles.
 
 Each line of a partition carries its first-of-sub-field flag. If the four lines of a row agree, the row is normal.
-If they disagree, the row takes only the partitions whose line is not the first of a sub-field. The others keep
-their line for the next row, and their beamlets are ``FILL`` in this row with fill records in its header. The row
-is counted as misaligned (``MISALIGNED_ROWS``). A framing error on one stream therefore shifts that partition by a
-line until the next sub-field start, and the rows realign there.
+If they disagree, the row is counted as misaligned (``MISALIGNED_ROWS``) and takes only the partitions whose line is
+not the first of a sub-field. The others keep their line for the next row, and their beamlets are ``FILL`` in this
+row with fill records in its header. While two or more of the four lines are first, a line is kept for one row at
+most: a misaligned row in which two or more lines are first, one of them kept by the row before, takes all four
+partitions.
+
+- A partition that missed a line start reaches the first line of a sub-field early and is kept until the others
+  reach theirs.
+- A partition that missed a sub-field end (its last line of the sub-field cut or lost) keeps the others for one row
+  and then runs a line out of step. A partition with an extra line start keeps the others for one row and is then in
+  step.
+- A partition out of step realigns at the next sub-field start. A partition two or more lines behind holds the
+  others' packers past the lossless stall, so they lose lines as after an output stall of that length.
 
 A write to a row-assembly register waits until the assembler is between rows, so every row uses one consistent set.
 

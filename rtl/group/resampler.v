@@ -57,15 +57,20 @@ module resampler (
   localparam WINDOW_DONE   = 3'd5;
 
   // LINE HISTORY
-  // The first-of-sub-field flag is kept for the last 64 updated lines, because a line lost in
-  // a long stall is still sent, as fill, with its own flag. A backlog of more than 64 lines
-  // overwrites the flags of the oldest ones.
-  reg [63:0] first_history;
-  reg [5:0]  update_index;
+  // The numbers of the lines that start a sub-field wait in a queue until those lines begin, because a line
+  // lost in a long stall is still sent, as fill, with its own flag. A start that finds the queue full is not
+  // recorded, which the specification puts beyond the backlog limit.
+  localparam START_DEPTH = 64;
+
+  reg [16:0] start_number [0:START_DEPTH-1];
+  reg [5:0]  start_write;
+  reg [5:0]  start_read;
+  reg [6:0]  start_count;
+  reg [16:0] update_number;              // lines updated since reset
   reg [2:0]  bad_record;                 // per slot
-  reg [15:0] updated_lines;              // updated and not yet begun
-  reg [15:0] pending_lines;              // started and not completely sent
-  reg [5:0]  line_index;                 // next line to send, modulo the history
+  reg [16:0] updated_lines;              // updated and not yet begun
+  reg [16:0] pending_lines;              // started and not completely sent
+  reg [16:0] line_number;                // next line to send
   reg [1:0]  line_slot;
   reg [1:0]  line_state;
   reg        line_first;
@@ -77,41 +82,57 @@ module resampler (
   wire line_begin = line_state == LINE_BEGIN;
   wire begin_data = line_begin && !line_lost && !history_bad;
   wire flush = line_state == LINE_DATA && line_lost;
+  wire start_push = upd_done && upd_first && start_count != START_DEPTH;
+  wire start_pop = line_begin && history_first;
 
   always @(posedge clk) begin
     if (rst) begin
-      update_index <= 6'd0;
-    end else if (upd_done) begin
-      update_index <= update_index + 6'd1;
+      update_number <= 17'd0;
+      start_write <= 6'd0;
+      start_read <= 6'd0;
+      start_count <= 7'd0;
+    end else begin
+      if (upd_done) begin
+        update_number <= update_number + 17'd1;
+      end
+      if (start_push) begin
+        start_write <= start_write + 6'd1;
+      end
+      if (start_pop) begin
+        start_read <= start_read + 6'd1;
+      end
+      start_count <= start_count + {6'd0, start_push} - {6'd0, start_pop};
     end
   end
 
   always @(posedge clk) begin
+    if (start_push) begin
+      start_number[start_write] <= update_number;
+    end
     if (upd_done) begin
-      first_history[update_index] <= upd_first;
       bad_record[upd_slot] <= upd_bad;
     end
   end
 
   always @(posedge clk) begin
-    history_first <= first_history[line_index];
+    history_first <= start_count != 7'd0 && start_number[start_read] == line_number;
     history_bad <= bad_record[line_slot];
   end
 
   // LINE COUNTS AND OVERRUN
-  wire [15:0] pending_next = pending_lines + {15'd0, line_start} - {15'd0, line_complete};
+  wire [16:0] pending_next = pending_lines + {16'd0, line_start} - {16'd0, line_complete};
 
-  wire        lost_next = pending_next[15:2] != 14'd0;
+  wire        lost_next = pending_next[16:2] != 15'd0;
 
   always @(posedge clk) begin
     if (rst) begin
-      pending_lines <= 16'd0;
-      updated_lines <= 16'd0;
+      pending_lines <= 17'd0;
+      updated_lines <= 17'd0;
       line_lost <= 1'b0;
       overrun_line <= 1'b0;
     end else begin
       pending_lines <= pending_next;
-      updated_lines <= updated_lines + {15'd0, upd_done} - {15'd0, line_begin};
+      updated_lines <= updated_lines + {16'd0, upd_done} - {16'd0, line_begin};
       line_lost <= lost_next;
       overrun_line <= line_start && lost_next;
     end
@@ -121,13 +142,13 @@ module resampler (
   always @(posedge clk) begin
     if (rst) begin
       line_state <= LINE_IDLE;
-      line_index <= 6'd0;
+      line_number <= 17'd0;
       line_slot <= 2'd0;
       line_first <= 1'b0;
     end else begin
       case (line_state)
         LINE_IDLE: begin
-          if (updated_lines != 16'd0) begin
+          if (updated_lines != 17'd0) begin
             line_state <= LINE_BEGIN;
           end
         end
@@ -142,7 +163,7 @@ module resampler (
         default: begin
           if (line_complete) begin
             line_state <= LINE_IDLE;
-            line_index <= line_index + 6'd1;
+            line_number <= line_number + 17'd1;
             if (line_slot == 2'd2) begin
               line_slot <= 2'd0;
             end else begin

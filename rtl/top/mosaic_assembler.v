@@ -49,7 +49,7 @@ module mosaic_assembler (
   // ROW CONTROL
   reg [2:0]  phase;
   reg [3:0]  line_pair;                 // pair of each partition's next line
-  reg [3:0]  taken;                     // partitions whose lines this row takes
+  reg [3:0]  taken;                     // partitions whose lines this row takes, or the last row took
   reg [3:0]  header_index;
   reg [10:0] last_word;
 
@@ -64,8 +64,16 @@ module mosaic_assembler (
     end
   endgenerate
 
-  wire lines_agree = (line_is_first == 4'b0000) | (line_is_first == 4'b1111);
-  wire row_start   = (phase == PHASE_IDLE) & (&line_ready);
+  // MISALIGNED ROWS
+  // A row whose lines disagree keeps the lines that are first of a sub-field. While at least half of them are
+  // first, a line is kept for one row at most, so that a partition which missed a sub-field end holds the
+  // others for one row and not for the whole sub-field.
+  wire       lines_agree = (line_is_first == 4'b0000) | (line_is_first == 4'b1111);
+  wire [2:0] first_count = {2'd0, line_is_first[0]} + {2'd0, line_is_first[1]}
+                         + {2'd0, line_is_first[2]} + {2'd0, line_is_first[3]};
+  wire       first_kept  = |(line_is_first & ~taken);
+  wire       take_all    = lines_agree | ((first_count[2:1] != 2'd0) & first_kept);
+  wire       row_start   = (phase == PHASE_IDLE) & (&line_ready);
 
   // From the stages below
   wire [3:0]  record_full;
@@ -80,7 +88,7 @@ module mosaic_assembler (
     if (rst) begin
       phase          <= PHASE_IDLE;
       line_pair      <= 4'b0000;
-      taken          <= 4'b0000;
+      taken          <= 4'b1111;
       header_index   <= 4'd0;
       row_active     <= 1'b0;
       misaligned_row <= 1'b0;
@@ -91,7 +99,7 @@ module mosaic_assembler (
       case (phase)
         PHASE_IDLE: begin
           if (row_start) begin
-            taken          <= lines_agree ? 4'b1111 : ~line_is_first;
+            taken          <= take_all ? 4'b1111 : ~line_is_first;
             misaligned_row <= ~lines_agree;
             row_active     <= 1'b1;
             phase          <= PHASE_RECORDS;
