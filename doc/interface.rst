@@ -50,8 +50,10 @@ Register port handshake
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host may raise ``reg_req`` again once ``reg_ack`` is low.
 
-A transfer takes about 10 cycles of ``reg_clk``. A write to a row-assembly register can take up to a row time
-longer (specification, mosaic assembler), and an access to a partition register waits for its ``cfg_`` transfer.
+An access that waits for nothing raises ``reg_ack`` at most four ``reg_clk`` cycles after the ``reg_clk`` edge that
+samples ``reg_req`` high, and drops it at the edge that samples ``reg_req`` low. A write to a row-assembly register
+can take up to a row time longer (specification, mosaic assembler), and an access to a partition register waits for
+its ``cfg_`` transfer.
 
 Partition ports
 ---------------
@@ -166,5 +168,8 @@ Register-side reset during a transfer                the transfer is performed o
 First request after either reset                     waits until the returned acknowledge is low, then proceeds
 Detector word in the first cycle after a core reset  dropped, unless it starts a line
 Pixel or record stall longer than the lossless       lines are sent as fill and counted; line and record counts
-stall                                                stay paired
+stall                                                stay paired up to the backlog limit (specification,
+                                                     estimate queue)
+Line starts on one stream missed, or a sub-field     rows are misaligned until the next sub-field start
+end missed                                           (specification, mosaic assembler)
 ==================================================== ============================================================

@@ -223,8 +223,8 @@ Estimate queue
 --------------
 
 The queue holds the records of up to three lines behind the ``est_`` port. A line is queued if, when its first
-record is ready, fewer than three lines have records in the queue. A line leaves the queue when its eighth record
-is accepted. A line that finds no room has its eight records discarded and counted (``DROPPED_LINES``). The port
+record is ready, fewer than three lines have records in the queue. The ``est_`` port's output register holds the
+next two records, and a line leaves the queue when its eighth record enters that register. A line that finds no room has its eight records discarded and counted (``DROPPED_LINES``). The port
 still sends eight fill records for it in its place. The port therefore sends exactly eight records for every line,
 in line order, so that records and pixel lines stay paired. Queueing never delays an update.
 
@@ -286,13 +286,16 @@ Output stalls and overrun
 When ``pix_ready`` stays low the resampler falls behind. Each slot records the number of the line written into it.
 When the line writer starts line M in slot M mod 3, every line up to M-3 that has words not yet sent is lost. Its
 remaining words, and the words of any later lost line that the resampler has not begun, are sent as fill words in
-line order. Each lost line is counted once (``OVERRUN_LINES``). The words of a lost line that were already presented at
-the pixel port when line M started are valid data, since they were read before the slot was reused. The line count of the output therefore always equals that of the input.
+line order. Each lost line is counted once (``OVERRUN_LINES``). The words of a lost line that were in the pixel
+port's output registers when line M started (the word presented and up to two behind it) are valid data, since they
+were read before the slot was reused. Within the backlog limit (Estimate queue) the line count of the output
+therefore equals that of the input.
 
-The resampler normally finishes line N about 4,200 cycles after its last input word, and line N+3 starts about
-8,580 cycles after it. A stall of ``pix_ready`` of up to about 4,300 cycles (one line period) in a partition loses
-nothing. At the top, the row buffer adds about one row time, so with full-length rows a stall of ``mosaic_ready`` of
-up to about 6,500 cycles (1.5 line periods) loses nothing. A stall of three line periods loses lines.
+With ``pix_ready`` high the resampler finishes line N at most 4,224 cycles after its last input word, and line N+3
+starts at least 8,584 cycles after it. A stall of ``pix_ready`` of up to 4,224 cycles (one line period) in a
+partition therefore loses nothing. At the top the row buffer holds one more line, so with full-length rows a stall
+of ``mosaic_ready`` of up to 6,336 cycles (1.5 line periods) loses nothing. A stall of three line periods loses
+lines.
 
 Top
 ---
@@ -321,7 +324,9 @@ Mosaic assembler
 
 A row starts when all four partitions have a complete line in the row buffer. The assembler sends 16 header words,
 then the row. Header word i holds the records of beamlets 2i (bits 31:0) and 2i+1 (bits 63:32), pulled from the four
-estimate queues. ``mosaic_row_start`` marks the first header word, ``mosaic_header`` every header word and
+estimate queues. The assembler takes each partition's eight records for its next row into a buffer of its own as
+soon as they are presented, so the records of one more line per partition wait outside the queue, and a long stall
+of ``mosaic_ready`` drops fewer lines than the queue's rule alone gives. ``mosaic_row_start`` marks the first header word, ``mosaic_header`` every header word and
 ``mosaic_row_end`` the last row word.
 
 The row has ``ROW_LENGTH`` pixels (1 to 16,384), padded with fill pixels to whole words of eight. Column c is in word
@@ -333,8 +338,10 @@ column P_B (registers). The row is built in beamlet order, with end = 0 at the s
     columns start .. start+w-1 (those below ROW_LENGTH) take pixels src .. src+w-1 of beamlet B
     if w > 0:  end = start + w
 
-Every other column holds ``FILL``. A row of full width (32 x 512 pixels) is 2,048 words, so a row takes about
-2,070 cycles.
+Every other column holds ``FILL``. A row is at most 2,064 words (16 header words and 2,048 row words at full
+width, 32 x 512 pixels). With ``mosaic_ready`` high the assembler sends a word every cycle, so a row takes at most
+2,063 cycles from its first word to its last. Packer writes win over the assembler's reads of the same macro, so
+after a misaligned row, when a packer can write to the pair that a row reads, that row can take longer.
 
 Each line of a partition carries its first-of-sub-field flag. If the four lines of a row agree, the row is normal.
 If they disagree, the row is counted as misaligned (``MISALIGNED_ROWS``) and takes only the partitions whose line is
@@ -351,7 +358,8 @@ partitions.
 - A partition out of step realigns at the next sub-field start. A partition two or more lines behind holds the
   others' packers past the lossless stall, so they lose lines as after an output stall of that length.
 
-A write to a row-assembly register waits until the assembler is between rows, so every row uses one consistent set.
+A write to a row-assembly register (``ROW_LENGTH``, ``FILL``, ``FIRST_B``, ``WIDTH_B`` and ``COLUMN_B``) waits
+until the assembler is between rows, so every row uses one consistent set.
 
 Register port
 -------------
