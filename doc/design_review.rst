@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set
-of cases came from a later reading of the plan. Each row gives the failing case, its severity, the fix now in the
+of cases came from a later reading of the plan. A third set came from tests at the ports of the built design. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named as ``bench:test=<case>`` of the partition
 bench (``group``) or the top bench (``top``). Model tests are in ``model/tests``.
 
@@ -45,8 +45,8 @@ R10  Partition macro pins on the wrong side     serious   Macros mirrored with p
                                                           side, a 10 um channel, M6 tracks reserved
 R11  Partition area and die height had no       serious   Partition carried at about 4,500 um2 of      trial synthesis and first placement
      margin                                               cells, outline fixed from trial synthesis    (runs/)
-R12  Port budget split left the slack outside   minor     200 ps inside for inputs, 300 ps for         flat timing per port group (not run yet)
-     the partition                                        outputs; LVT or SLVT port registers
+R12  Port budget split left the slack outside   minor     200 ps inside for inputs, 300 ps for         flat timing per port group
+     the partition                                        outputs; LVT or SLVT port registers          (``make flat-timing``)
 R13  Locked cell counts are twice the           none      Kept; the project's cell-count report holds  cell-count report at each synthesis
      estimates                                            the design to its estimates
 ==== ========================================== ========= ============================================ ==========================================
@@ -76,4 +76,22 @@ Case Failing case                               Severity  Fix                   
 6    A brightness change on a ramp biases the   serious   Every lag sums the same reference positions  model: brightness change on a ramp;
      peak (lag 1 wins at zero shift with a 10%            and shifts the current pixel, so the offset  group: estimator
      brighter line)                                       adds the same term to every lag
+==== ========================================== ========= ============================================ ==========================================
+
+Faults found at the ports
+-------------------------
+
+==== ========================================== ========= ============================================ ==========================================
+Case Failing case                               Severity  Fix                                          Covered by
+==== ========================================== ========= ============================================ ==========================================
+7    One stream loses the 512th word of a       serious   A first line is kept for one row at most     top: lostend
+     sub-field's last line; the rows take that            while two or more of the four lines are
+     partition alone for a whole sub-field and            first; the partition that missed the end
+     the other three lose 8 lines each                    runs a line out of step until the next
+                                                          sub-field start
+8    65,536 lines pending in a stall wrap the   serious   17-bit counts; the backlog limit of 65,535   ``make bench-backlog``
+     resampler's counts, and the owed lines               lines stated for both ports
+     are never sent
+9    A backlog of more than 64 lines overwrites serious   The numbers of sub-field-start lines wait in group: history
+     the first flags of lines not yet begun               a queue of 64 until their lines begin
 ==== ========================================== ========= ============================================ ==========================================
