@@ -202,7 +202,12 @@ handoff-selftest:
 
 # FLAT TIMING
 # The top and the four partition copies from their final netlists and parasitics, in one sta session a corner and
-# mode, the two corners side by side. Tables and logs go to build/flat_timing.
+# mode, the two corners side by side. Tables and logs go to build/flat_timing. The step fails on a negative setup
+# slack at the slow corner, a negative hold slack at the fast corner and a port group outside its budget, unless a
+# row of signoff/pending names the entry with its figure, for example
+#     flat_budget/slow/func/u_group1/pix_*/input/max   -9.3 ps at u_group1/pix_ready, ...
+# A flat_ row whose entry is met or whose figure differs fails too. The keys are listed in
+# scripts/flat_timing_verdict.py. To judge the tables again after editing the rows: scripts/flat_timing.sh --judge.
 .PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-trial flat-timing-selftest
 
 flat-timing:

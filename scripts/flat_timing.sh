@@ -26,7 +26,12 @@ if [ "${1:-}" = --budget ]; then
     } > $out/budget.tsv.$$
     mv $out/budget.tsv.$$ $out/budget.tsv
     echo "flat_timing: $out/budget.tsv, $(grep -vc '^#' $out/budget.tsv) lines"
-    exit 0
+fi
+
+# VERDICT
+# Every run of the budget table is judged. Pending rows and their keys are described in flat_timing_verdict.py.
+if [ "${1:-}" = --budget ] || [ "${1:-}" = --judge ]; then
+    exec ${PYTHON:-python3} scripts/flat_timing_verdict.py $out ${FLAT_PENDING:-signoff/pending}
 fi
 
 trial=0
@@ -34,7 +39,7 @@ if [ "${1:-}" = --trial ]; then
     trial=1
     shift
 fi
-corner=${1:?usage: flat_timing.sh [--trial] slow|fast [func shift capture], or flat_timing.sh --budget}
+corner=${1:?usage: flat_timing.sh [--trial] slow|fast [func shift capture], or flat_timing.sh --budget|--judge}
 shift
 modes=${*:-func shift capture}
 flow=${FLOW_HOME:-/opt/orfs/flow}
