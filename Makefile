@@ -208,7 +208,8 @@ handoff-selftest:
 #     flat_budget/slow/func/u_group1/pix_*/input/max   -9.3 ps at u_group1/pix_ready, ...
 # A flat_ row whose entry is met or whose figure differs fails too. The keys are listed in
 # scripts/flat_timing_verdict.py. To judge the tables again after editing the rows: scripts/flat_timing.sh --judge.
-.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-trial flat-timing-selftest
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-trial flat-timing-selftest \
+    flat-timing-verdict-selftest
 
 flat-timing:
 	$(MAKE) --no-print-directory -j2 flat-timing-slow flat-timing-fast
@@ -227,7 +228,7 @@ flat-timing-trial:
 # netlist.
 FLAT_TIMING_SELFTEST = build/flat_timing/selftest
 
-flat-timing-selftest:
+flat-timing-selftest: flat-timing-verdict-selftest
 	mkdir -p $(FLAT_TIMING_SELFTEST)
 	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_Q /' build/flat_timing/beamlet_group_placed.v \
 	    > $(FLAT_TIMING_SELFTEST)/beamlet_group_renamed.v
@@ -240,6 +241,132 @@ flat-timing-selftest:
 	! FLAT_OUT=$(FLAT_TIMING_SELFTEST) FLAT_SDC=$(FLAT_TIMING_SELFTEST)/gates_held.sdc \
 	    scripts/flat_timing.sh --trial slow shift > $(FLAT_TIMING_SELFTEST)/gates_held.log
 	grep -q "FAILED: [0-9]* unconstrained endpoints in shift mode" $(FLAT_TIMING_SELFTEST)/gates_held.log
+
+# The verdict on committed tables, without a database. ft-11's one entry outside its budget must fail while no row
+# lists it, pass with its row, and fail with a row of another figure. A row whose entry is met or absent, a repeated
+# row and a row without its figure must each fail. So must tables with a line cut short, a word for a figure, a line
+# dropped or doubled, a trial header, a renamed column, a margin that disagrees with its figures or a missing file,
+# a setup slack made negative at the slow corner, and ft-10's hold of -1.1 ps at the fast corner. The last case
+# splits ft-11's budget table into its four parts and runs --budget on them, which must write the same table.
+FLAT_VERDICT_SELFTEST = $(FLAT_TIMING_SELFTEST)/verdict
+FLAT_VERDICT_ENTRY = flat_budget/slow/func/u_group1/pix_*/input/max
+flat_verdict = FLAT_OUT=$(2) FLAT_PENDING=$(FLAT_VERDICT_SELFTEST)/$(1).pending scripts/flat_timing.sh --judge \
+    > $(FLAT_VERDICT_SELFTEST)/$(1).log
+
+flat-timing-verdict-selftest:
+	rm -rf $(FLAT_VERDICT_SELFTEST)
+	mkdir -p $(FLAT_VERDICT_SELFTEST)
+	sed '/^flat_/d' signoff/pending > $(FLAT_VERDICT_SELFTEST)/unlisted.pending
+	! $(call flat_verdict,unlisted,runs/flat/ft-11)
+	grep -qF 'OUTSIDE $(FLAT_VERDICT_ENTRY) -9.3 ps at u_group1/pix_ready: not listed' \
+	    $(FLAT_VERDICT_SELFTEST)/unlisted.log
+	{ cat $(FLAT_VERDICT_SELFTEST)/unlisted.pending; \
+	    echo '$(FLAT_VERDICT_ENTRY)   -9.3 ps at u_group1/pix_ready in ft-11'; } > $(FLAT_VERDICT_SELFTEST)/listed.pending
+	$(call flat_verdict,listed,runs/flat/ft-11)
+	grep -qF 'OUTSIDE $(FLAT_VERDICT_ENTRY) -9.3 ps at u_group1/pix_ready: listed' $(FLAT_VERDICT_SELFTEST)/listed.log
+	sed 's|^\(flat_\S*\s*\)-9\.3 ps|\1-8.0 ps|' $(FLAT_VERDICT_SELFTEST)/listed.pending \
+	    > $(FLAT_VERDICT_SELFTEST)/figure.pending
+	! $(call flat_verdict,figure,runs/flat/ft-11)
+	grep -qF '$(FLAT_VERDICT_ENTRY) -9.3 ps at u_group1/pix_ready: $(FLAT_VERDICT_SELFTEST)/figure.pending states' \
+	    $(FLAT_VERDICT_SELFTEST)/figure.log
+	grep -qF 'figure.pending states -8.0 ps' $(FLAT_VERDICT_SELFTEST)/figure.log
+	{ cat $(FLAT_VERDICT_SELFTEST)/listed.pending; \
+	    echo 'flat_budget/slow/func/u_group2/cfg_*/output/max   -5.9 ps at u_group2/cfg_rdata[15] in ft-10'; \
+	    echo 'flat_hold/slow/func/design/all   -1.1 ps at scan_in[7] in ft-10'; } > $(FLAT_VERDICT_SELFTEST)/stale.pending
+	! $(call flat_verdict,stale,runs/flat/ft-11)
+	grep -qF 'flat_budget/slow/func/u_group2/cfg_*/output/max is met at 25.5 ps' $(FLAT_VERDICT_SELFTEST)/stale.log
+	grep -qF 'flat_hold/slow/func/design/all names no entry' $(FLAT_VERDICT_SELFTEST)/stale.log
+	{ cat $(FLAT_VERDICT_SELFTEST)/listed.pending; tail -1 $(FLAT_VERDICT_SELFTEST)/listed.pending; } \
+	    > $(FLAT_VERDICT_SELFTEST)/repeated.pending
+	! $(call flat_verdict,repeated,runs/flat/ft-11)
+	grep -qF 'a second row of $(FLAT_VERDICT_ENTRY)' $(FLAT_VERDICT_SELFTEST)/repeated.log
+	{ cat $(FLAT_VERDICT_SELFTEST)/unlisted.pending; \
+	    echo '$(FLAT_VERDICT_ENTRY)   outside at u_group1/pix_ready in ft-11'; } > $(FLAT_VERDICT_SELFTEST)/bare.pending
+	! $(call flat_verdict,bare,runs/flat/ft-11)
+	grep -qF 'UNREAD $(FLAT_VERDICT_SELFTEST)/bare.pending:' $(FLAT_VERDICT_SELFTEST)/bare.log
+	cp -r runs/flat/ft-11 $(FLAT_VERDICT_SELFTEST)/short
+	sed -i '/^func\tcfg_\*\toutput\tu_group3\tfast\t/s/\t[^\t]*$$//' $(FLAT_VERDICT_SELFTEST)/short/budget.tsv
+	! cmp -s runs/flat/ft-11/budget.tsv $(FLAT_VERDICT_SELFTEST)/short/budget.tsv
+	cp $(FLAT_VERDICT_SELFTEST)/listed.pending $(FLAT_VERDICT_SELFTEST)/short.pending
+	! $(call flat_verdict,short,$(FLAT_VERDICT_SELFTEST)/short)
+	grep -qF 'UNREAD $(FLAT_VERDICT_SELFTEST)/short/budget.tsv:' $(FLAT_VERDICT_SELFTEST)/short.log
+	cp -r runs/flat/ft-11 $(FLAT_VERDICT_SELFTEST)/words
+	sed -i '/^u_group0\tin_\*\t/s/^\(\([^\t]*\t\)\{4\}\)[^\t]*/\1nan/' $(FLAT_VERDICT_SELFTEST)/words/fast_func.tsv
+	sed -i -e '/^func\tin_\*\tinput\tu_group0\tslow\t/s/\t211\.8\t/\t-\t/' \
+	    -e '/^func\trst_n\tinput\tu_group0\tfast\t/s/\tfast\t/\ttypical\t/' $(FLAT_VERDICT_SELFTEST)/words/budget.tsv
+	cp $(FLAT_VERDICT_SELFTEST)/listed.pending $(FLAT_VERDICT_SELFTEST)/words.pending
+	! $(call flat_verdict,words,$(FLAT_VERDICT_SELFTEST)/words)
+	grep -qE 'UNREAD .*/words/fast_func.tsv:[0-9]+: u_group0.in_\*.*nan' $(FLAT_VERDICT_SELFTEST)/words.log
+	grep -qE 'UNREAD .*/words/budget.tsv:[0-9]+: func.in_\*.input.u_group0.slow.579\.1.-.' \
+	    $(FLAT_VERDICT_SELFTEST)/words.log
+	grep -qE 'UNREAD .*/words/budget.tsv:[0-9]+: func.rst_n.input.u_group0.typical.' $(FLAT_VERDICT_SELFTEST)/words.log
+	cp -r runs/flat/ft-11 $(FLAT_VERDICT_SELFTEST)/dropped
+	sed -i '/^func\tcfg_\*\toutput\tu_group3\tfast\t/d' $(FLAT_VERDICT_SELFTEST)/dropped/budget.tsv
+	sed -i '/^u_group3\tscan_enable\t/d' $(FLAT_VERDICT_SELFTEST)/dropped/fast_func.tsv
+	cp $(FLAT_VERDICT_SELFTEST)/listed.pending $(FLAT_VERDICT_SELFTEST)/dropped.pending
+	! $(call flat_verdict,dropped,$(FLAT_VERDICT_SELFTEST)/dropped)
+	grep -qF 'the func mode lines differ between copies or corners' $(FLAT_VERDICT_SELFTEST)/dropped.log
+	grep -qF 'fast_func.tsv: lines differ from' $(FLAT_VERDICT_SELFTEST)/dropped.log
+	cp -r runs/flat/ft-11 $(FLAT_VERDICT_SELFTEST)/twice
+	sed -i '/^func\tcfg_\*\toutput\tu_group3\tfast\t/p' $(FLAT_VERDICT_SELFTEST)/twice/budget.tsv
+	sed -i '/^u_group3\tscan_enable\t/p' $(FLAT_VERDICT_SELFTEST)/twice/fast_func.tsv
+	cp $(FLAT_VERDICT_SELFTEST)/listed.pending $(FLAT_VERDICT_SELFTEST)/twice.pending
+	! $(call flat_verdict,twice,$(FLAT_VERDICT_SELFTEST)/twice)
+	grep -qF 'a second line of u_group3 cfg_* output' $(FLAT_VERDICT_SELFTEST)/twice.log
+	grep -qF 'a second line of u_group3 scan_enable' $(FLAT_VERDICT_SELFTEST)/twice.log
+	cp -r runs/flat/ft-11 $(FLAT_VERDICT_SELFTEST)/format
+	for table in $(FLAT_VERDICT_SELFTEST)/format/{slow,fast}_*.tsv; do sed -i '/^design\tall\t/d' $$table || exit 1; done
+	sed -i '2s/^# slow corner,/# TRIAL on placed netlists without parasitics, clocks ideal, slow corner,/' \
+	    $(FLAT_VERDICT_SELFTEST)/format/slow_func.tsv
+	sed -i 's/\tmax_margin_ps\t/\tmargin_ps\t/' $(FLAT_VERDICT_SELFTEST)/format/budget.tsv
+	cp $(FLAT_VERDICT_SELFTEST)/listed.pending $(FLAT_VERDICT_SELFTEST)/format.pending
+	! $(call flat_verdict,format,$(FLAT_VERDICT_SELFTEST)/format)
+	grep -qF 'fast_capture.tsv: no line of design all' $(FLAT_VERDICT_SELFTEST)/format.log
+	grep -qF 'TRIAL $(FLAT_VERDICT_SELFTEST)/format/slow_func.tsv:2' $(FLAT_VERDICT_SELFTEST)/format.log
+	grep -qF 'budget.tsv:12: not the column header' $(FLAT_VERDICT_SELFTEST)/format.log
+	! grep -q STALE $(FLAT_VERDICT_SELFTEST)/format.log
+	cp -r runs/flat/ft-11 $(FLAT_VERDICT_SELFTEST)/margin
+	sed -i '/^func\tpix_\*\tinput\tu_group1\tslow\t/s/\t-9\.3\t/\t9.3\t/' $(FLAT_VERDICT_SELFTEST)/margin/budget.tsv
+	! cmp -s runs/flat/ft-11/budget.tsv $(FLAT_VERDICT_SELFTEST)/margin/budget.tsv
+	cp $(FLAT_VERDICT_SELFTEST)/unlisted.pending $(FLAT_VERDICT_SELFTEST)/margin.pending
+	! $(call flat_verdict,margin,$(FLAT_VERDICT_SELFTEST)/margin)
+	grep -qE 'UNREAD .*/margin/budget.tsv:[0-9]+: func.pix_\*.input.u_group1.slow.' $(FLAT_VERDICT_SELFTEST)/margin.log
+	cp -r runs/flat/ft-11 $(FLAT_VERDICT_SELFTEST)/missing
+	rm $(FLAT_VERDICT_SELFTEST)/missing/fast_shift.tsv
+	cp $(FLAT_VERDICT_SELFTEST)/listed.pending $(FLAT_VERDICT_SELFTEST)/missing.pending
+	! $(call flat_verdict,missing,$(FLAT_VERDICT_SELFTEST)/missing)
+	grep -qF 'MISSING $(FLAT_VERDICT_SELFTEST)/missing/fast_shift.tsv' $(FLAT_VERDICT_SELFTEST)/missing.log
+	cp -r runs/flat/ft-11 $(FLAT_VERDICT_SELFTEST)/setup
+	sed -i -e 's/^\(design\tall\|u_group2\tinside\)\t17\.3\t/\1\t-0.4\t/' \
+	    -e 's/^\(u_group0\tscan_\*\)\t44\.7\t/\1\t-0.0\t/' $(FLAT_VERDICT_SELFTEST)/setup/slow_func.tsv
+	! cmp -s runs/flat/ft-11/slow_func.tsv $(FLAT_VERDICT_SELFTEST)/setup/slow_func.tsv
+	cp $(FLAT_VERDICT_SELFTEST)/listed.pending $(FLAT_VERDICT_SELFTEST)/setup.pending
+	! $(call flat_verdict,setup,$(FLAT_VERDICT_SELFTEST)/setup)
+	grep -qF 'NEGATIVE flat_setup/slow/func/design/all -0.4 ps' $(FLAT_VERDICT_SELFTEST)/setup.log
+	grep -qF 'NEGATIVE flat_setup/slow/func/u_group2/inside -0.4 ps' $(FLAT_VERDICT_SELFTEST)/setup.log
+	grep -qF 'NEGATIVE flat_setup/slow/func/u_group0/scan_* -0.0 ps' $(FLAT_VERDICT_SELFTEST)/setup.log
+	cp $(FLAT_VERDICT_SELFTEST)/unlisted.pending $(FLAT_VERDICT_SELFTEST)/hold.pending
+	! $(call flat_verdict,hold,runs/flat/ft-10)
+	grep -qF 'NEGATIVE flat_hold/fast/func/design/all -1.1 ps at scan_in[7] ->' $(FLAT_VERDICT_SELFTEST)/hold.log
+	grep -qF 'NEGATIVE flat_hold/fast/capture/design/all -1.1 ps' $(FLAT_VERDICT_SELFTEST)/hold.log
+	mkdir $(FLAT_VERDICT_SELFTEST)/budget
+	for part in slow_func slow_shift fast_func fast_shift; do \
+	    { grep "^# $${part%_*} corner, $${part#*_} mode, " runs/flat/ft-11/budget.tsv \
+	        | sed 's|^# |# Written by scripts/flat_timing.tcl: |'; \
+	      awk -F'\t' -v corner=$${part%_*} -v mode=$${part#*_} \
+	          '$$1 == "mode" || ($$1 == mode && $$5 == corner)' runs/flat/ft-11/budget.tsv; \
+	    } > $(FLAT_VERDICT_SELFTEST)/budget/budget_$$part.tsv || exit 1; \
+	done
+	cp runs/flat/ft-11/{slow,fast}_{func,shift,capture}.tsv $(FLAT_VERDICT_SELFTEST)/budget
+	cp $(FLAT_VERDICT_SELFTEST)/unlisted.pending $(FLAT_VERDICT_SELFTEST)/budget.pending
+	! FLAT_OUT=$(FLAT_VERDICT_SELFTEST)/budget FLAT_PENDING=$(FLAT_VERDICT_SELFTEST)/budget.pending \
+	    scripts/flat_timing.sh --budget > $(FLAT_VERDICT_SELFTEST)/budget.log
+	cmp runs/flat/ft-11/budget.tsv $(FLAT_VERDICT_SELFTEST)/budget/budget.tsv
+	grep -qF 'OUTSIDE $(FLAT_VERDICT_ENTRY) -9.3 ps at u_group1/pix_ready: not listed' $(FLAT_VERDICT_SELFTEST)/budget.log
+	for case in unlisted listed figure stale repeated bare short words dropped twice format margin missing setup \
+	    hold budget; do \
+	    echo "=== $$case"; cat $(FLAT_VERDICT_SELFTEST)/$$case.log; \
+	done
 
 # SCAN FLUSH
 # Shift simulation through every chain. The netlists default to the final ones; give another netlist or a database
