@@ -4,7 +4,7 @@ from pathlib import Path
 
 from images import Scene, flat, mix, ramp, textured_ramp
 from mosaic import (COLUMN_BASE, FILL, FIRST_BASE, MISALIGNED_ROWS, PARTITION_BASE, PARTITIONS, ROW_COUNT,
-                    ROW_LENGTH, WIDTH_BASE, Mosaic)
+                    ROW_LENGTH, ROW_START_FLAG, WIDTH_BASE, Mosaic)
 from partition import (BEAMLETS, DROPPED_LINES, FRAMING_ERRORS, GAIN_P0, GAIN_Q, GAIN_R, LINE_COUNT,
                        LINE_PIXELS, OVERRUN_LINES, SHIFT_P0, SHIFT_Q, SHIFT_R, Partition, clamp,
                        pack_beamlets, pixel_words, record_words)
@@ -32,6 +32,9 @@ TOP_TAIL = 10000
 
 ALWAYS_READY, RANDOM_READY, STALL_WINDOW = 0, 1, 2
 LOSS_ALLOWED = 1
+
+# The first word of a misaligned row carries a mark, above the port's own flags
+MISALIGNED_MARK = 1 << 67
 
 
 # STIMULUS
@@ -143,6 +146,16 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
+def marked_words(mosaic):
+    rows = iter(mosaic.rows)
+    words = []
+    for word in mosaic.words:
+        if word & ROW_START_FLAG and next(rows).misaligned:
+            word |= MISALIGNED_MARK
+        words.append(word)
+    return words
+
+
 def write_case(case, root=CASES):
     folder = Path(root) / case.name
     folder.mkdir(parents=True, exist_ok=True)
@@ -160,12 +173,12 @@ def write_case(case, root=CASES):
     pixel_count = record_count = mosaic_count = 0
     if case.top:
         mosaic = run_top(case)
-        write_hex(folder / "exp_mosaic.hex", mosaic.words, 18)
+        write_hex(folder / "exp_mosaic.hex", marked_words(mosaic), 18)
         mosaic_count = len(mosaic.words)
         partitions = mosaic.partitions
         counters = [(MISALIGNED_ROWS, mosaic.misaligned_rows), (ROW_COUNT, mosaic.row_count)]
         tail = TOP_TAIL
-        summary = f"{len(mosaic.rows)} rows, {sum(1 for use, _ in mosaic.rows if not all(use))} misaligned"
+        summary = f"{len(mosaic.rows)} rows, {sum(1 for row in mosaic.rows if row.misaligned)} misaligned"
     else:
         partition = run_partition(case)
         pixels = pixel_words(partition.lines)
@@ -556,8 +569,19 @@ def top_latesubfield():
     return case
 
 
+def top_lostend():
+    case = Case("top_lostend", top=True)
+    # Stream 2 loses the last word of line 3, the last line of a sub-field. Partition 2 then misses the sub-field
+    # end and runs a line ahead of the others until the next sub-field starts at line 12.
+    for number, words in enumerate(top_lines(601, 22)):
+        for stream, stream_words in enumerate(words):
+            count = LINE_PIXELS - 1 if (number, stream) == (3, 2) else LINE_PIXELS
+            case.line(line_start_cycle(number), stream_words, stream, number in (3, 11, 19), count=count)
+    return case
+
+
 TOP_CASES = [top_workload, top_rows, top_stall, top_stall3, top_resetline, top_framing, top_oddsubfield,
-             top_filters, top_recordstall, top_latesubfield]
+             top_filters, top_recordstall, top_latesubfield, top_lostend]
 
 
 def main(names):

@@ -1,3 +1,5 @@
+from collections import namedtuple
+
 from partition import BEAMLETS, COUNTER_MAX, FILL_RECORD, LINE_PIXELS, Partition
 
 PARTITIONS = 4
@@ -20,6 +22,8 @@ HEADER_FLAG = 1 << 66
 ROW_END_FLAG = 1 << 65
 ROW_START_FLAG = 1 << 64
 
+Row = namedtuple("Row", "use numbers misaligned")
+
 
 class Mosaic:
     def __init__(self, lags=9):
@@ -39,6 +43,7 @@ class Mosaic:
         self.misaligned_rows = 0
         self.row_count = 0
         self.taken = [len(partition.lines) for partition in self.partitions]
+        self.kept = [False] * PARTITIONS
 
     # REGISTERS
 
@@ -71,17 +76,22 @@ class Mosaic:
     def assemble(self):
         while all(self.taken[g] < len(self.partitions[g].lines) for g in range(PARTITIONS)):
             heads = [self.partitions[g].lines[self.taken[g]] for g in range(PARTITIONS)]
-            if all(line.first == heads[0].first for line in heads):
-                use = [True] * PARTITIONS
-            else:
-                use = [not line.first for line in heads]
+            first = [line.first for line in heads]
+            misaligned = any(first) and not all(first)
+            use = [True] * PARTITIONS
+            if misaligned:
                 self.misaligned_rows = min(self.misaligned_rows + 1, COUNTER_MAX)
-            self.send_row(heads, use)
+                # A first line kept by the row before is kept no longer while two or more lines are first
+                kept_before = sum(first) >= 2 and any(first[g] and self.kept[g] for g in range(PARTITIONS))
+                if not kept_before:
+                    use = [not line_first for line_first in first]
+            self.send_row(heads, use, misaligned)
+            self.kept = [not used for used in use]
             for g in range(PARTITIONS):
                 if use[g]:
                     self.taken[g] += 1
 
-    def send_row(self, heads, use):
+    def send_row(self, heads, use, misaligned):
         records = []
         for beamlet in range(ROW_BEAMLETS):
             group, local = divmod(beamlet, BEAMLETS)
@@ -119,5 +129,5 @@ class Mosaic:
             words.append((ROW_END_FLAG if index == row_words - 1 else 0) | word)
 
         self.words.extend(words)
-        self.rows.append((tuple(use), [line.number for line in heads]))
+        self.rows.append(Row(tuple(use), [line.number for line in heads], misaligned))
         self.row_count = (self.row_count + 1) & 0xFFFF

@@ -16,7 +16,6 @@ module top_tb;
   localparam int PLAN_MAX = 256;
   localparam int COUNTER_MAX = 64;
   localparam int LINE_WORDS = 512;
-  localparam int HEADER_WORDS = 16;
   localparam int COUNT_LATENCY = 64;       // cycles from a word at the pins to its count in a register
   localparam int ROW_DRAIN = 8500;         // a row has left this long after the last input word of its lines
   localparam int HOST_TIMEOUT = 100000;    // clk cycles; a row-assembly write may wait for a stalled row
@@ -540,9 +539,10 @@ module top_tb;
   endtask
 
   // EXPECTED ROWS
-  // A row begins at a word with mosaic_row_start. A row whose header holds a partition's eight fill records
-  // is a misaligned row. With core resets in the case, each epoch between resets must give one row per line,
-  // with the same number of lines on every stream; its rows may be cut short by the reset that ends it.
+  // A row begins at a word with mosaic_row_start. The model marks the first word of a misaligned row in bit 67,
+  // because a misaligned row that takes all four partitions has no fill records. With core resets in the case,
+  // each epoch between resets must give one row per line, with the same number of lines on every stream; its
+  // rows may be cut short by the reset that ends it.
   task automatic expect_rows();
     row_total = 0;
     for (int i = 0; i < mosaic_count; i++) begin
@@ -550,14 +550,13 @@ module top_tb;
         if (row_total >= ROW_MAX)
           fail("too many rows for the bench");
         row_first_word[row_total] = i;
-        row_misaligned[row_total] = 0;
+        row_misaligned[row_total] = exp_mosaic[i][67];
         row_total++;
       end else if (i == 0) begin
         fail("exp_mosaic.hex does not begin with a row start");
+      end else if (exp_mosaic[i][67]) begin
+        fail($sformatf("exp_mosaic.hex word %0d marks a misaligned row but does not start a row", i));
       end
-      if (exp_mosaic[i][66] && i - row_first_word[row_total-1] < HEADER_WORDS &&
-          exp_mosaic[i][63:0] == {FILL_RECORD, FILL_RECORD})
-        row_misaligned[row_total-1] = 1;
     end
     row_first_word[row_total] = mosaic_count;
 

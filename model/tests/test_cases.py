@@ -8,7 +8,8 @@ import gen_cases
 COMMITTED = Path(__file__).resolve().parents[2] / "tests" / "cases"
 
 
-@pytest.mark.parametrize("builder", [gen_cases.group_workload, gen_cases.group_estimator, gen_cases.group_reset])
+@pytest.mark.parametrize("builder", [gen_cases.group_workload, gen_cases.group_estimator, gen_cases.group_reset,
+                                     gen_cases.top_lostend])
 def test_committed_case_is_current(builder, tmp_path):
     case = builder()
     gen_cases.write_case(case, tmp_path)
@@ -39,3 +40,14 @@ def test_acceptance_rule():
     assert [entry[3] for _, _, entry in gen_cases.accepted_events(case) if entry] == [100, 124, 132]
     case.top = True
     assert [entry[3] for _, _, entry in gen_cases.accepted_events(case) if entry] == [100, 108, 124, 132]
+
+
+# MISSED SUB-FIELD END AT THE TOP
+
+def test_lost_end_runs_one_partition_a_line_ahead_until_the_next_subfield():
+    mosaic = gen_cases.run_top(gen_cases.top_lostend())
+    ahead = [row.numbers[2] - row.numbers[0] for row in mosaic.rows]
+    assert all(row.numbers[0] == row.numbers[1] == row.numbers[3] for row in mosaic.rows)
+    assert ahead == [0] * 5 + [1] * 8 + [0] * 10
+    assert [index for index, row in enumerate(mosaic.rows) if row.misaligned] == [4, 5, 12]
+    assert mosaic.misaligned_rows == 3

@@ -8,10 +8,25 @@ def pattern(beamlet):
     return [(37 * beamlet + x) & 0xFF for x in range(512)]
 
 
-def send_line(mosaic, group, subfield_end=False, line_start=True):
+def send_line(mosaic, group, subfield_end=False, line_start=True, count=512, extra_start=None):
     words = pack_beamlets([pattern(8 * group + b) for b in range(8)])
-    for index, word in enumerate(words):
-        mosaic.accept(group, word, line_start and index == 0, subfield_end and index == 511)
+    for index in range(count):
+        start = (line_start and index == 0) or index == extra_start
+        mosaic.accept(group, words[index], start, subfield_end and index == 511)
+
+
+def lockstep(count, subfield_ends, faults):
+    mosaic = Mosaic()
+    for number in range(count):
+        for group in range(4):
+            options = {"subfield_end": number in subfield_ends}
+            options.update(faults.get((number, group), {}))
+            send_line(mosaic, group, **options)
+    return mosaic
+
+
+def row_summary(mosaic):
+    return [(row.use, row.numbers) for row in mosaic.rows]
 
 
 def row_pixels(words):
@@ -71,7 +86,7 @@ def test_disagreement_holds_first_lines():
     send_line(mosaic, 1, subfield_end=True)
     for group in range(4):
         send_line(mosaic, group)
-    assert [use for use, _ in mosaic.rows] == [(True,) * 4, (False, True, False, False), (True,) * 4]
+    assert [row.use for row in mosaic.rows] == [(True,) * 4, (False, True, False, False), (True,) * 4]
     assert mosaic.misaligned_rows == 1
     row = mosaic.words[2064:2 * 2064]
     assert row[0] & 0xFFFFFFFF == FILL_RECORD
@@ -82,3 +97,55 @@ def test_disagreement_holds_first_lines():
     assert pixels[512 * 16:] == [0x33] * 512 * 16
     mosaic.write_register(MISALIGNED_ROWS, 5)
     assert mosaic.misaligned_rows == 0
+
+
+# MISALIGNED ROWS
+
+ALL = (True,) * 4
+
+
+def test_missed_line_start_is_kept_until_the_others_reach_the_subfield():
+    mosaic = lockstep(6, (2,), {(1, 1): {"line_start": False}})
+    assert row_summary(mosaic) == [(ALL, [0, 0, 0, 0]), (ALL, [1, 1, 1, 1]),
+                                   ((True, False, True, True), [2, 2, 2, 2]),
+                                   (ALL, [3, 2, 3, 3]), (ALL, [4, 3, 4, 4]), (ALL, [5, 4, 5, 5])]
+    assert mosaic.misaligned_rows == 1
+
+
+def test_two_missed_line_starts_keep_the_first_line_for_two_rows():
+    mosaic = lockstep(7, (3,), {(1, 1): {"line_start": False}, (2, 1): {"line_start": False}})
+    others = (True, False, True, True)
+    assert row_summary(mosaic) == [(ALL, [0, 0, 0, 0]), (ALL, [1, 1, 1, 1]), (others, [2, 2, 2, 2]),
+                                   (others, [3, 2, 3, 3]), (ALL, [4, 2, 4, 4]), (ALL, [5, 3, 5, 5]),
+                                   (ALL, [6, 4, 6, 6])]
+    assert [row.misaligned for row in mosaic.rows] == [False, False, True, True, False, False, False]
+    assert mosaic.misaligned_rows == 2
+
+
+def test_missed_subfield_end_runs_a_line_out_of_step_until_the_next_subfield():
+    # Partition 2 loses the last word of line 3, so its line 4 is not the first of a sub-field.
+    mosaic = lockstep(10, (3, 7), {(3, 2): {"count": 511}})
+    alone = (False, False, True, False)
+    others = (True, True, False, True)
+    assert row_summary(mosaic) == [(ALL, [0, 0, 0, 0]), (ALL, [1, 1, 1, 1]), (ALL, [2, 2, 2, 2]),
+                                   (ALL, [3, 3, 3, 3]), (alone, [4, 4, 4, 4]), (ALL, [4, 4, 5, 4]),
+                                   (ALL, [5, 5, 6, 5]), (ALL, [6, 6, 7, 6]), (others, [7, 7, 8, 7]),
+                                   (ALL, [8, 8, 8, 8]), (ALL, [9, 9, 9, 9])]
+    assert [index for index, row in enumerate(mosaic.rows) if row.misaligned] == [4, 5, 8]
+    assert mosaic.misaligned_rows == 3
+
+    # The row that takes all four has the records of every partition in its header
+    row_words = 16 + 2048
+    header = mosaic.words[5 * row_words:5 * row_words + 16]
+    records = [(word >> shift) & 0xFFFFFFFF for word in header for shift in (0, 32)]
+    assert FILL_RECORD not in records
+    assert all(record & 0x20000000 for index, record in enumerate(records) if index // 8 != 2)
+    assert not any(record & 0x20000000 for record in records[16:24])
+
+
+def test_extra_line_start_keeps_the_others_for_one_row():
+    mosaic = lockstep(6, (3,), {(2, 1): {"extra_start": 100}})
+    assert row_summary(mosaic) == [(ALL, [0, 0, 0, 0]), (ALL, [1, 1, 1, 1]), (ALL, [2, 2, 2, 2]),
+                                   (ALL, [3, 3, 3, 3]), ((False, True, False, False), [4, 4, 4, 4]),
+                                   (ALL, [4, 5, 4, 4]), (ALL, [5, 6, 5, 5])]
+    assert mosaic.misaligned_rows == 1
