@@ -32,8 +32,10 @@ TOP_TAIL = 10000
 
 ALWAYS_READY, RANDOM_READY, STALL_WINDOW = 0, 1, 2
 LOSS_ALLOWED = 1
+KNOWN_LOSS = 4
 
-# The first word of a misaligned row carries a mark, above the port's own flags
+# Marks in the expected words, above the port's own flags
+MAY_FILL_MARK = 1 << 66
 MISALIGNED_MARK = 1 << 67
 
 
@@ -137,6 +139,36 @@ def run_top(case):
     return mosaic
 
 
+# KNOWN LOSSES
+# With pix_ready low from reset until after the last line start, no word is sent, so line start M loses every line
+# up to M-3. The oldest of them is presented at the port when it is lost: its first word is data, the two behind it
+# in the port's output registers may be data or fill, and the rest are fill. Every later lost line is fill alone.
+OUTPUT_REGISTERS = 3
+
+
+def stalled_lines(case, partition):
+    mode, start, length = case.ready
+    last_start = max(cycle for cycle, _, flags, _ in case.stim if flags & LINE_START)
+    if mode != STALL_WINDOW or start != 0 or start + length <= last_start or case.resets:
+        raise ValueError(f"{case.name}: known losses need one pixel stall from reset past the last line start")
+    if case.est_ready[0] != ALWAYS_READY:
+        raise ValueError(f"{case.name}: known losses are of pixel lines alone")
+    last_number = partition.line_count - 1
+    return [line.number for line in partition.lines if line.number <= last_number - 3]
+
+
+def stalled_words(lines, lost):
+    words = []
+    for line in lines:
+        for index, entry in enumerate(pixel_words([line])):
+            if line.number in lost and (line.number != lost[0] or index >= OUTPUT_REGISTERS):
+                entry &= ~((1 << 64) - 1)
+            elif line.number in lost and index > 0:
+                entry |= MAY_FILL_MARK
+            words.append(entry)
+    return words
+
+
 # FILES
 
 def write_hex(path, values, digits):
@@ -179,9 +211,11 @@ def write_case(case, root=CASES):
         counters = [(MISALIGNED_ROWS, mosaic.misaligned_rows), (ROW_COUNT, mosaic.row_count)]
         tail = TOP_TAIL
         summary = f"{len(mosaic.rows)} rows, {sum(1 for row in mosaic.rows if row.misaligned)} misaligned"
+        lost = []
     else:
         partition = run_partition(case)
-        pixels = pixel_words(partition.lines)
+        lost = stalled_lines(case, partition) if case.flags & KNOWN_LOSS else []
+        pixels = stalled_words(partition.lines, lost)
         records = record_words(partition.lines)
         write_hex(folder / "exp_pix_0.hex", pixels, 18)
         write_hex(folder / "exp_est_0.hex", records, 8)
@@ -191,12 +225,15 @@ def write_case(case, root=CASES):
         tail = PARTITION_TAIL
         summary = f"{len(partition.lines)} lines, {sum(1 for line in partition.lines if line.bad)} cut"
 
-    # Expected counters, as register address and value; overruns and drops are known only without loss
+    # Expected counters, as register address and value; overruns and drops are known without loss or where the
+    # case's losses are known
     for group, partition in enumerate(partitions):
         base = PARTITION_BASE + 0x100 * group
         counters += [(base + FRAMING_ERRORS, partition.framing_errors),
                      (base + LINE_COUNT, partition.line_count & 0xFFFF)]
-        if not case.flags & LOSS_ALLOWED:
+        if case.flags & KNOWN_LOSS:
+            counters += [(base + OVERRUN_LINES, len(lost)), (base + DROPPED_LINES, 0)]
+        elif not case.flags & LOSS_ALLOWED:
             counters += [(base + OVERRUN_LINES, 0), (base + DROPPED_LINES, 0)]
     write_hex(folder / "exp_counters.hex", [address << 32 | value for address, value in counters], 12)
 
@@ -418,8 +455,21 @@ def group_reset():
     return case
 
 
+def group_history():
+    case = Case("group_history")
+    # Line 2 starts a sub-field and line 66, 64 lines later, does not. The stall from reset spans all 72 line
+    # starts, so lines 0 to 68 are lost and each must keep its own first flag.
+    for number, beamlet_pixels in enumerate(drifting_lines(261, 72)):
+        case.line(line_start_cycle(number), pack_beamlets(beamlet_pixels), subfield_end=number == 1)
+    case.ready = (STALL_WINDOW, 0, last_stim_cycle(case) + 200)
+    case.flags = LOSS_ALLOWED | KNOWN_LOSS
+    # The lost lines leave at a word per cycle once pix_ready rises, and the last three at the line rate.
+    case.extra_cycles = 12 * LINE_PERIOD
+    return case
+
+
 PARTITION_CASES = [group_workload, group_estimator, group_backpressure, group_stall1, group_stall3,
-                   group_framing, group_registers, group_reset, group_lags13]
+                   group_framing, group_registers, group_reset, group_lags13, group_history]
 # TOP CASES
 
 def top_lines(seed, count):

@@ -22,6 +22,16 @@ module group_tb;
   localparam int PARAMETER_WRITE_LIMIT = 400;
   localparam logic [31:0] FILL_RECORD = 32'h4000_0000;
 
+  // BACKLOG RUN
+  localparam int LINE_PERIOD = 4224;
+  localparam int BACKLOG_STARTS = 65545;
+  localparam int BACKLOG_LINE_WORDS = 16;
+  localparam int BACKLOG_SPACING = 8 * BACKLOG_LINE_WORDS;
+  localparam int BACKLOG_FIRST = 64;       // cycle of the first line start
+  localparam int BACKLOG_RISE = 1024;      // readies rise this long after the last line start
+  localparam int BACKLOG_WINDOW = 200000;
+  localparam int BACKLOG_MIN_LINES = BACKLOG_WINDOW / LINE_PERIOD;
+
   // REGISTER MAP
   localparam logic [7:0] SHIFT_Q = 8'h01;
   localparam logic [7:0] GAIN_P0 = 8'h06;
@@ -36,6 +46,7 @@ module group_tb;
   localparam int CHECK_LINE_COUNT = 2;
   localparam int CHECK_FRAMING = 3;
   localparam int CHECK_DEADLINE = 4;
+  localparam int CHECK_OVERRUN = 5;
 
   // DUT PORTS
   logic        clk;
@@ -90,6 +101,7 @@ module group_tb;
 
   // CASE DATA
   string       test_name;
+  bit          backlog;          // the backlog run makes its own stimulus and has no case
   string       case_dir;
   real         period_ns;
   logic [31:0] params [0:15];
@@ -107,6 +119,7 @@ module group_tb;
   int          total_cycles;
   bit          loss_allowed;
   bit          counts_only;
+  bit          known_loss;       // the model gives the lost lines, and only marked words may turn to fill
   int          pix_mode;
   int          pix_start;
   int          pix_length;
@@ -271,6 +284,7 @@ module group_tb;
     total_cycles = params[6];
     loss_allowed = params[7][0];
     counts_only = params[7][1];
+    known_loss = params[7][2];
     pix_mode = params[8];
     pix_start = params[10];
     pix_length = params[11];
@@ -490,6 +504,8 @@ module group_tb;
         plan_access(at, 0, FRAMING_ERRORS, CHECK_FRAMING);
         if (!loss_allowed)
           plan_access(at, 0, OVERRUN_LINES + 8'(i % 2), CHECK_EQUAL);
+        else if (known_loss)
+          plan_access(at, 0, OVERRUN_LINES, CHECK_OVERRUN);
       end
     end
   endtask
@@ -530,6 +546,14 @@ module group_tb;
           fail($sformatf("cfg read of %h during traffic gave %0d, expected %0d to %0d", op_addr[slot], value,
                          low, high));
       end
+      // Known losses come from a pixel stall over every line start, in which line start M loses line M-3.
+      CHECK_OVERRUN: begin
+        low = events_until(0, out_epoch, op_expect[slot] - COUNT_LATENCY) - 3;
+        high = events_until(0, out_epoch, cycle) - 3;
+        if (int'(value) < (low < 0 ? 0 : low) || int'(value) > (high < 0 ? 0 : high))
+          fail($sformatf("OVERRUN_LINES read %0d during the stall, expected %0d to %0d", value, low < 0 ? 0 : low,
+                         high < 0 ? 0 : high));
+      end
       CHECK_DEADLINE:
         if (cycle - int'(op_expect[slot]) > PARAMETER_WRITE_LIMIT)
           fail($sformatf("parameter write to %h took %0d cycles", op_addr[slot], cycle - int'(op_expect[slot])));
@@ -569,7 +593,8 @@ module group_tb;
         cfg_write = op_write[slot];
         cfg_addr = op_addr[slot];
         cfg_wdata = op_wdata[slot];
-        if (op_check[slot] == CHECK_LINE_COUNT || op_check[slot] == CHECK_FRAMING || op_check[slot] == CHECK_DEADLINE)
+        if (op_check[slot] == CHECK_LINE_COUNT || op_check[slot] == CHECK_FRAMING ||
+            op_check[slot] == CHECK_DEADLINE || op_check[slot] == CHECK_OVERRUN)
           op_expect[slot] = running ? cycle : 0;
         if (op_raw[slot]) begin
           op_head++;
@@ -590,6 +615,10 @@ module group_tb;
     in_subfield_end = 1'(bench_draw());
     if (!running)
       return;
+    if (backlog) begin
+      drive_backlog_word();
+      return;
+    end
     if (stim_next < stim_count && int'(stim[stim_next][127:96]) < cycle)
       fail("stim word missed");
     if (stim_next < stim_count && int'(stim[stim_next][127:96]) == cycle) begin
@@ -683,7 +712,7 @@ module group_tb;
         fail($sformatf("line %0d word %0d: pix_line_first %b, expected %b", rx_line, rx_word, pix_line_first,
                        expected[65]));
       if (!rx_fill && pix_data !== expected[63:0]) begin
-        if (loss_allowed && pix_data === 64'd0)
+        if (loss_allowed && pix_data === 64'd0 && (!known_loss || expected[66]))
           rx_fill = 1;
         else
           fail($sformatf("line %0d word %0d: pix_data %h, expected %h", rx_line, rx_word, pix_data,
@@ -715,7 +744,7 @@ module group_tb;
       fail($sformatf("estimate record beyond the %0d expected lines", epoch_first_line[out_epoch+1]));
     expected = exp_est[rec_line * LINE_RECORDS + rec_index][31:0];
     if (est_data !== expected) begin
-      if (loss_allowed && est_data === FILL_RECORD && (rec_index == 0 || rec_fill))
+      if (loss_allowed && !known_loss && est_data === FILL_RECORD && (rec_index == 0 || rec_fill))
         rec_fill = 1;
       else
         fail($sformatf("line %0d record %0d: est_data %h, expected %h", rec_line, rec_index, est_data, expected));
@@ -761,9 +790,13 @@ module group_tb;
     est_hold = est_valid && !est_ready;
     est_held = est_data;
 
-    if (pix_valid && pix_ready)
+    if (pix_valid && pix_ready && backlog)
+      take_backlog_pixel();
+    else if (pix_valid && pix_ready)
       take_pixel();
-    if (est_valid && est_ready)
+    if (est_valid && est_ready && backlog)
+      take_backlog_record();
+    else if (est_valid && est_ready)
       take_record();
   endtask
 
@@ -883,6 +916,104 @@ module group_tb;
     check_shadow();
   endtask
 
+  // BACKLOG RUN
+  // Line starts 16 words apart cut every line while both readies are low, until 65,545 lines have started and
+  // the 65,544 cut lines are owed at both ports. OVERRUN_LINES is read as it reaches its saturation value. Once the
+  // readies rise the owed lines must keep coming in line order, each as 512 fill words with its own first flag and
+  // eight records. Sending all of them takes more than 33 million cycles, so the run checks the lines that come out
+  // in the first BACKLOG_WINDOW cycles, the oldest of the 65,544, and not the rest. It must see at least one line
+  // per nominal line period at each port.
+  task automatic drive_backlog_word();
+    int word;
+    if (cycle < BACKLOG_FIRST || (cycle - BACKLOG_FIRST) % 8 != 0)
+      return;
+    word = (cycle - BACKLOG_FIRST) / 8;
+    if (word >= BACKLOG_STARTS * BACKLOG_LINE_WORDS)
+      return;
+    // in_subfield_end stays random, since no line reaches a 512th word
+    in_valid = 1'b1;
+    in_data = {32'(word) * 32'h9E37_79B9, ~32'(word)};
+    in_line_start = word % BACKLOG_LINE_WORDS == 0;
+  endtask
+
+  task automatic take_backlog_pixel();
+    if (pix_data !== 64'd0 || pix_line_end !== (rx_word == LINE_WORDS - 1) || pix_line_first !== (rx_line == 0))
+      fail($sformatf("line %0d word %0d: pix_data %h, pix_line_end %b, pix_line_first %b, expected fill, %b, %b",
+                     rx_line, rx_word, pix_data, pix_line_end, pix_line_first, rx_word == LINE_WORDS - 1, rx_line == 0));
+    rx_word++;
+    if (rx_word == LINE_WORDS) begin
+      rx_line++;
+      rx_word = 0;
+    end
+  endtask
+
+  // Line 0 starts a sub-field and loads S = 0 and G = 2^22, and a cut line measures nothing and keeps them. Lines 0
+  // to 2 find room in the queue, and every later line is dropped.
+  function automatic logic [31:0] backlog_record(input int line);
+    if (line == 0)
+      return 32'h3400_0000;
+    if (line < 3)
+      return 32'h1400_0000;
+    return FILL_RECORD;
+  endfunction
+
+  task automatic take_backlog_record();
+    if (est_data !== backlog_record(rec_line))
+      fail($sformatf("line %0d record %0d: est_data %h, expected %h", rec_line, rec_index, est_data,
+                     backlog_record(rec_line)));
+    rec_index++;
+    if (rec_index == LINE_RECORDS) begin
+      rec_line++;
+      rec_index = 0;
+    end
+  endtask
+
+  task automatic backlog_run();
+    int overrun_reads [7] = '{3, 4, 65535, 65536, 65537, 65538, 65539};
+    int start_at;
+    int expected;
+    int ticket;
+    int rise;
+
+    rise = BACKLOG_FIRST + (BACKLOG_STARTS - 1) * BACKLOG_SPACING + BACKLOG_RISE;
+    pix_mode = 2;
+    pix_start = 0;
+    pix_length = rise;
+    est_mode = 2;
+    est_start = 0;
+    est_length = rise;
+    total_cycles = rise + BACKLOG_WINDOW;
+    cycle_zero = edge_count + 1;
+    running = 1;
+
+    // Start K loses lines 0 to K-4. Each read follows the count's latency and ends before the next start.
+    foreach (overrun_reads[i]) begin
+      start_at = BACKLOG_FIRST + (overrun_reads[i] - 1) * BACKLOG_SPACING;
+      expected = overrun_reads[i] - 3 > 65535 ? 65535 : overrun_reads[i] - 3;
+      while (cycle < start_at + COUNT_LATENCY)
+        step();
+      ticket = queue_access(0, OVERRUN_LINES, 0, CHECK_EQUAL, expected);
+      while (op_head <= ticket)
+        step();
+      if (cycle >= start_at + BACKLOG_SPACING)
+        fail($sformatf("the read of OVERRUN_LINES after start %0d ended after the next start", overrun_reads[i]));
+    end
+
+    while (cycle < total_cycles)
+      step();
+    $display("backlog: %0d pixel lines and %0d record lines of %0d came out in %0d cycles, at least %0d expected",
+             rx_line, rec_line, BACKLOG_STARTS - 1, BACKLOG_WINDOW, BACKLOG_MIN_LINES);
+    if (rx_line < BACKLOG_MIN_LINES || rec_line < BACKLOG_MIN_LINES)
+      fail($sformatf("%0d pixel lines and %0d record lines after the readies rose, expected at least %0d each",
+                     rx_line, rec_line, BACKLOG_MIN_LINES));
+
+    // saturated counters, and the line count modulo 2^16
+    check_register(FRAMING_ERRORS, 65535);
+    check_register(OVERRUN_LINES, 65535);
+    check_register(DROPPED_LINES, 65535);
+    check_register(LINE_COUNT, BACKLOG_STARTS % 65536);
+  endtask
+
   // COUNTERS AT THE END
   task automatic check_counters();
     logic [31:0] framing;
@@ -995,17 +1126,20 @@ module group_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("cases=%s", case_dir))
-      case_dir = "tests/cases";
-    case_dir = {case_dir, "/group_", test_name};
-    load_case();
-    if (error_count == 0)
-      expect_lines();
-    if (error_count > 0) begin
-      finish_run();
-      #1;
+    backlog = test_name == "backlog";
+    if (!backlog) begin
+      if (!$value$plusargs("cases=%s", case_dir))
+        case_dir = "tests/cases";
+      case_dir = {case_dir, "/group_", test_name};
+      load_case();
+      if (error_count == 0)
+        expect_lines();
+      if (error_count > 0) begin
+        finish_run();
+        #1;
+      end
+      plan_accesses();
     end
-    plan_accesses();
 
     // initial reset, register map, configuration
     steps(8);
@@ -1016,6 +1150,12 @@ module group_tb;
     for (int i = 0; i < cfg_count; i++)
       write_register(cfg_list[i][39:32], cfg_list[i][31:0]);
     check_shadow();
+
+    if (backlog) begin
+      backlog_run();
+      finish_run();
+      #1;
+    end
 
     // traffic
     cycle_zero = edge_count + 1;
