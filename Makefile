@@ -25,6 +25,22 @@ cases:
 bench-lags13:
 	scripts/bench_lags.sh 13
 
+# The partition's backlog run lasts about 8.5 million cycles, far beyond the 40 s that sign-off's bench allows all
+# runs together, so it is built and run here on its own.
+BENCH_BACKLOG = build/bench_backlog
+GROUP_SOURCES = $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/beamlet_group.json"))["files"])')
+
+.PHONY: bench-backlog
+bench-backlog:
+	mkdir -p $(BENCH_BACKLOG)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_CORES) --top-module group_tb -Mdir $(BENCH_BACKLOG)/obj \
+	    -o group_tb tb/models/icg_model.v tb/models/fakeram_256x64_model.v $(GROUP_SOURCES) tb/group_tb.sv \
+	    > $(BENCH_BACKLOG)/build.log 2>&1
+	$(BENCH_BACKLOG)/obj/group_tb +test=backlog +period_ns=1.0 > $(BENCH_BACKLOG)/run.log
+	grep -E "^(backlog|BENCH)" $(BENCH_BACKLOG)/run.log
+	test "$$(grep -c '^BENCH PASS' $(BENCH_BACKLOG)/run.log)" -eq 1
+	test "$$(grep -c 'BENCH FAIL' $(BENCH_BACKLOG)/run.log)" -eq 0
+
 fourstate:
 	scripts/fourstate.sh
 
@@ -51,10 +67,10 @@ early-drift_compensator:
 early: early-beamlet_group early-drift_compensator
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model-test fourstate fourstate-selftest bench-lags13 bench-beamlet_group bench-drift_compensator \
-    beamlet_group-synth beamlet_group-floorplan beamlet_group-global-place beamlet_group-check \
-    beamlet_group-check-floorplan early-beamlet_group beamlet_group-ci-views drift_compensator-synth \
-    early-drift_compensator
+CI_STEPS = model-test fourstate fourstate-selftest bench-lags13 bench-backlog bench-beamlet_group \
+    bench-drift_compensator beamlet_group-synth beamlet_group-floorplan beamlet_group-global-place \
+    beamlet_group-check beamlet_group-check-floorplan early-beamlet_group beamlet_group-ci-views \
+    drift_compensator-synth early-drift_compensator
 
 # CI places the partition only to global placement, so the top is synthesised against views of that database.
 beamlet_group-ci-views:
