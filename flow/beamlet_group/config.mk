@@ -101,7 +101,10 @@ export ECO_PORT_MOVE_DISTANCE = 45
 # Inputs whose paths are not port paths in the functional mode: the scan enable, which it holds by case analysis.
 # The reset is a timed input here, with a budget of its own.
 export ECO_PORT_HELD = scan_enable
-# Slew is repaired to 5% under the limit in the ECO; no partition run has missed the slew limit.
+# Slew is repaired to 5% under the limit in the ECO. Load pins that the extraction reads within the margin and the
+# repair leaves on their net move to a buffer of this kind.
 export ECO_SLEW_MARGIN = 5
+export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
+export ECO_SLEW_PINS = 2000
 # Nets longer than this get repeaters in the ECO: at SS a BUFx16f's 164 um net reached 387 ps of slew against 320.
 export ECO_MAX_WIRE_LENGTH = 120

@@ -39,6 +39,57 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0 && !$near_slew && 
     exit
 }
 
+# LOADS NEAR THE SLEW LIMIT
+# repair_design judges slew on its own estimate, which read an 83-load net of the partition at 282.5 ps where the
+# extraction read 335.2 ps (bg-13, net6014), so it left that net as it was and the miss stayed. Load pins that the
+# extraction reads within ECO_SLEW_MARGIN of the limit are listed here by net, and those that still share a net after
+# the repair move onto a buffer of their own below.
+set slew_report $::env(REPORTS_DIR)/6_eco_slew.rpt
+set slew_limit_ratio [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
+# The report lists the worst pins only, and a long report takes minutes, so it is made longer only while every pin
+# that it lists lies within the margin.
+set report_pins $::env(ECO_SLEW_PINS)
+while 1 {
+    report_check_types -max_slew -max_count $report_pins -no_line_splits > $slew_report
+    set handle [open $slew_report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set rows 0
+    set near_rows 0
+    foreach line $lines {
+        if {[regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> limit slew]} {
+            incr rows
+            if {$slew >= $limit * $slew_limit_ratio} {
+                incr near_rows
+            }
+        }
+    }
+    if {$rows == 0 || $near_rows < $rows} {
+        break
+    }
+    set report_pins [expr {4 * $report_pins}]
+}
+set near_loads {}
+foreach line $lines {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit slew]
+        || $slew < $limit * $slew_limit_ratio} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set net_name [$net getName]
+    if {[$net getSigType] eq "CLOCK"
+        || ([dict exists $near_loads $net_name] && $name in [dict get $near_loads $net_name])} {
+        continue
+    }
+    dict lappend near_loads $net_name $name
+}
+utl::info FLW 993 "ECO: [llength [concat {*}[dict values $near_loads]]] load pins on [dict size $near_loads] nets within\
+    $::env(ECO_SLEW_MARGIN)% of the slew limit."
+
 # Cells before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -54,6 +105,42 @@ if {$electrical > 0 || $near_slew || $setup_worst < 0} {
     append_env_var design_args ECO_MAX_WIRE_LENGTH -max_wire_length 1
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5 {*}$design_args
 }
+# Near loads that still share a net after the repair move to a buffer at their centre, so that their driver sees one
+# pin there. In bg-13 the repair's long-wire repeater took over all 83 loads of net6014, and 17 of them still missed.
+set split_count 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {listed_net names} $near_loads {
+    set groups {}
+    foreach name $names {
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict lappend groups [[$iterm getNet] getName] $iterm
+        }
+    }
+    dict for {net_name iterms} $groups {
+        set count [llength $iterms]
+        if {$count < 2} {
+            utl::info FLW 996 "ECO: one near load of $listed_net on $net_name, left to the repair."
+            continue
+        }
+        set loads {}
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lappend loads [get_pins [$iterm getName]]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        set location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+        insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $net_name] -load_pins $loads \
+            -location $location -buffer_name eco_slew_buffer_$split_count -net_name eco_slew_net_$split_count
+        utl::info FLW 994 "ECO: $count near loads of $listed_net moved from $net_name to eco_slew_buffer_$split_count\
+            at ($location)."
+        incr split_count
+    }
+}
+
 # Setup is repaired to a margin, since routing every net again moves slack by a few ps.
 if {$setup_worst < 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100

@@ -131,6 +131,8 @@ export ECO_PORT_HELD = scan_enable scan_mode rst_n reg_rst_n
 # short of its extracted slew (dc-11), and its own routing of every net moved a load's slew by 22% (dc-12, 269.1 to
 # 327.1 ps at FF on net5195 of u_mosaic_assembler). It repairs every net whose slew lies within 25% of the limit.
 export ECO_SLEW_MARGIN = 25
+export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
+export ECO_SLEW_PINS = 2000
 # Nets longer than this get repeaters in the ECO: at SS a BUFx16f's 164 um net reached 387 ps of slew against 320.
 export ECO_MAX_WIRE_LENGTH = 120
 
