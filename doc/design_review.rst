@@ -84,14 +84,22 @@ Faults found at the ports
 ==== ========================================== ========= ============================================ ==========================================
 Case Failing case                               Severity  Fix                                          Covered by
 ==== ========================================== ========= ============================================ ==========================================
-7    One stream loses the 512th word of a       serious   A first line is kept for one row at most     top: lostend
-     sub-field's last line; the rows take that            while two or more of the four lines are
-     partition alone for a whole sub-field and            first; the partition that missed the end
-     the other three lose 8 lines each                    runs a line out of step until the next
-                                                          sub-field start
+7    One stream loses the 512th word of a       serious   A misaligned row keeps its first lines only  top: lostend
+     sub-field's last line; the rows take that            when they were completed a line period
+     partition alone for a whole sub-field and            after a line that is not first, or when one
+     the other three lose 8 lines each                    or two lines are first and one was kept by
+                                                          the row before; the partition stays in step
 8    65,536 lines pending in a stall wrap the   serious   17-bit counts; the backlog limit of 65,535   ``make bench-backlog``
      resampler's counts, and the owed lines               lines stated for both ports
      are never sent
 9    A backlog of more than 64 lines overwrites serious   The numbers of sub-field-start lines wait in group: history
      the first flags of lines not yet begun               a queue of 64 until their lines begin
+10   One stream's last line of a sub-field      serious   As case 7: the row at the sub-field start    top: missend
+     comes without its line start; the rows               takes all four, and the partition runs a
+     pair that partition two lines ahead, and             line out of step until the next one
+     the other three lose 8 lines each
+11   Two streams miss the line starts of two    serious   As case 7: the two first lines are kept      top: twostreams
+     lines; with a first line kept for one row            until the others' first lines arrive, and
+     at most, the rows never realign and the              the rows realign at the sub-field start
+     other two lose a line in every row
 ==== ========================================== ========= ============================================ ==========================================

@@ -170,6 +170,7 @@ Detector word in the first cycle after a core reset  dropped, unless it starts a
 Pixel or record stall longer than the lossless       lines are sent as fill and counted; line and record counts
 stall                                                stay paired up to the backlog limit (specification,
                                                      estimate queue)
-Line starts on one stream missed, or a sub-field     rows are misaligned until the next sub-field start
-end missed                                           (specification, mosaic assembler)
+Line starts on one stream missed, or a sub-field     rows realign at the next sub-field start, or at the one
+end missed                                           after it when the last line of a sub-field came without
+                                                     its line start (specification, mosaic assembler)
 ==================================================== ============================================================

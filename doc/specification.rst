@@ -344,19 +344,29 @@ width, 32 x 512 pixels). With ``mosaic_ready`` high the assembler sends a word e
 after a misaligned row, when a packer can write to the pair that a row reads, that row can take longer.
 
 Each line of a partition carries its first-of-sub-field flag. If the four lines of a row agree, the row is normal.
-If they disagree, the row is counted as misaligned (``MISALIGNED_ROWS``) and takes only the partitions whose line is
-not the first of a sub-field. The others keep their line for the next row, and their beamlets are ``FILL`` in this
-row with fill records in its header. While two or more of the four lines are first, a line is kept for one row at
-most: a misaligned row in which two or more lines are first, one of them kept by the row before, takes all four
-partitions.
+If they disagree, the row is counted as misaligned (``MISALIGNED_ROWS``). A line counts as completed in the first
+cycle in which the row buffer holds all of it. A misaligned row keeps its first lines when one of them was completed
+at least 1,024 cycles after one of its lines that is not first, or when one or two of its lines are first and one of
+them was kept by the row before. It then takes only the partitions whose line is not first, and the others keep their
+line for the next row, with their beamlets ``FILL`` in this row and fill records in its header. Otherwise the row
+takes all four partitions. In lockstep streams the lines of one scan line are completed within a few cycles of one
+another, and the lines of successive scan lines about a line period apart, so the rule keeps a first line when it
+belongs to a later scan line than the others. The second condition keeps a first line for more than one row when the
+others' packers were held and their lines were completed late.
 
-- A partition that missed a line start reaches the first line of a sub-field early and is kept until the others
-  reach theirs.
-- A partition that missed a sub-field end (its last line of the sub-field cut or lost) keeps the others for one row
-  and then runs a line out of step. A partition with an extra line start keeps the others for one row and is then in
-  step.
-- A partition out of step realigns at the next sub-field start. A partition two or more lines behind holds the
-  others' packers past the lossless stall, so they lose lines as after an output stall of that length.
+- A partition that missed a line start is a line short, so it reaches the first line of a sub-field one row early.
+  That line is kept for one row, and the rows realign at the sub-field start.
+- A partition with an extra line start is a line over. At the sub-field start the others' first lines are kept for
+  one row, and the rows realign.
+- A partition whose last line of a sub-field came without its line start missed the sub-field end and is a line
+  short. At the sub-field start its line is not first but is the newer one, so the row takes all four partitions.
+  The partition then runs a line out of step until its own first line, which is kept for one row at the next
+  sub-field start.
+- A partition whose last line of a sub-field was cut short or lost its last word missed the sub-field end but stays
+  in step. At the sub-field start the row takes all four partitions.
+- A partition one line out of step costs the others no line. A partition two or more lines short holds the others'
+  packers past the lossless stall, so they lose lines as after an output stall of that length until the rows
+  realign at the next sub-field start.
 
 A write to a row-assembly register (``ROW_LENGTH``, ``FILL``, ``FIRST_B``, ``WIDTH_B`` and ``COLUMN_B``) waits
 until the assembler is between rows, so every row uses one consistent set.

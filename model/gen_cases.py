@@ -37,6 +37,7 @@ KNOWN_LOSS = 4
 # Marks in the expected words, above the port's own flags
 MAY_FILL_MARK = 1 << 66
 MISALIGNED_MARK = 1 << 67
+EXACT_MARK = 1 << 68
 
 
 # STIMULUS
@@ -54,6 +55,8 @@ class Case:
         self.seed = 0
         self.extra_cycles = 0
         self.lags = LAGS
+        self.exact_from_row = None
+        self.loss_groups = range(PARTITIONS)
 
     def word(self, cycle, data, stream=0, flags=0):
         self.stim.append((cycle, stream, flags, data))
@@ -178,12 +181,16 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def marked_words(mosaic):
-    rows = iter(mosaic.rows)
+def marked_words(mosaic, exact_from_row=None):
+    row_number = -1
     words = []
     for word in mosaic.words:
-        if word & ROW_START_FLAG and next(rows).misaligned:
-            word |= MISALIGNED_MARK
+        if word & ROW_START_FLAG:
+            row_number += 1
+            if mosaic.rows[row_number].misaligned:
+                word |= MISALIGNED_MARK
+            if exact_from_row is not None and row_number >= exact_from_row:
+                word |= EXACT_MARK
         words.append(word)
     return words
 
@@ -205,7 +212,9 @@ def write_case(case, root=CASES):
     pixel_count = record_count = mosaic_count = 0
     if case.top:
         mosaic = run_top(case)
-        write_hex(folder / "exp_mosaic.hex", marked_words(mosaic), 18)
+        if case.exact_from_row is not None and not case.flags & LOSS_ALLOWED:
+            raise ValueError(f"{case.name}: rows compared exactly are marked only in a case that may lose lines")
+        write_hex(folder / "exp_mosaic.hex", marked_words(mosaic, case.exact_from_row), 18)
         mosaic_count = len(mosaic.words)
         partitions = mosaic.partitions
         counters = [(MISALIGNED_ROWS, mosaic.misaligned_rows), (ROW_COUNT, mosaic.row_count)]
@@ -233,7 +242,7 @@ def write_case(case, root=CASES):
                      (base + LINE_COUNT, partition.line_count & 0xFFFF)]
         if case.flags & KNOWN_LOSS:
             counters += [(base + OVERRUN_LINES, len(lost)), (base + DROPPED_LINES, 0)]
-        elif not case.flags & LOSS_ALLOWED:
+        elif not case.flags & LOSS_ALLOWED or group not in case.loss_groups:
             counters += [(base + OVERRUN_LINES, 0), (base + DROPPED_LINES, 0)]
     write_hex(folder / "exp_counters.hex", [address << 32 | value for address, value in counters], 12)
 
@@ -621,8 +630,8 @@ def top_latesubfield():
 
 def top_lostend():
     case = Case("top_lostend", top=True)
-    # Stream 2 loses the last word of line 3, the last line of a sub-field. Partition 2 then misses the sub-field
-    # end and runs a line ahead of the others until the next sub-field starts at line 12.
+    # Stream 2 loses the last word of line 3, the last line of a sub-field. The next line start cuts that line,
+    # so partition 2 keeps its line count but misses the sub-field end, and the row of line 4 takes all four.
     for number, words in enumerate(top_lines(601, 22)):
         for stream, stream_words in enumerate(words):
             count = LINE_PIXELS - 1 if (number, stream) == (3, 2) else LINE_PIXELS
@@ -630,8 +639,62 @@ def top_lostend():
     return case
 
 
+def top_missend():
+    case = Case("top_missend", top=True)
+    # Line 3 of stream 2, the last line of a sub-field, comes without its line start. Its words are stray, so
+    # partition 2 is a line short and a scan line ahead, with its line 4 not first. The row at the sub-field
+    # start takes all four partitions, and partition 2 runs a line out of step until its first line of line 12
+    # is kept for one row.
+    for number, words in enumerate(top_lines(611, 22)):
+        for stream, stream_words in enumerate(words):
+            case.line(line_start_cycle(number), stream_words, stream, number in (3, 11, 19),
+                      line_start=(number, stream) != (3, 2))
+    return case
+
+
+def top_twostreams():
+    case = Case("top_twostreams", top=True)
+    # Streams 0 and 1 lose the line starts of lines 2 and 3, so partitions 0 and 1 run two scan lines ahead and
+    # hold the others' packers past the lossless stall. Their first lines of line 7 are kept for two rows. The
+    # held partitions drain their backlog over the next two lines, so rows are compared exactly from line 9 on,
+    # and partitions 0 and 1, which are never held, lose nothing.
+    for number, words in enumerate(top_lines(621, 20)):
+        top_line(case, line_start_cycle(number), words, subfield_end=number in (6, 9, 13, 17),
+                 skip_start=(0, 1) if number in (2, 3) else ())
+    case.flags = LOSS_ALLOWED
+    case.loss_groups = (2, 3)
+    case.exact_from_row = 9
+    return case
+
+
+def top_threefirst():
+    case = Case("top_threefirst", top=True)
+    # Stream 0 loses the line start of line 2 and stream 3 the last word of line 4, the last line of a sub-field.
+    # Partition 0's first line of line 5 comes a row early and is kept, and the next row has three first lines,
+    # one of them kept, beside partition 3's line 5, which is not first but as new. That row takes all four.
+    for number, words in enumerate(top_lines(631, 8)):
+        for stream, stream_words in enumerate(words):
+            count = LINE_PIXELS - 1 if (number, stream) == (4, 3) else LINE_PIXELS
+            case.line(line_start_cycle(number), stream_words, stream, number == 4, count=count,
+                      line_start=(number, stream) != (2, 0))
+    return case
+
+
+def top_skew():
+    case = Case("top_skew", top=True)
+    # Stream 0 runs 1,000 cycles behind the others and stream 3 misses the sub-field end of line 3. Partition 0's
+    # first line of line 4 is completed just short of 1,024 cycles after partition 3's line, so the row takes all
+    # four, and an age threshold cut by a few dozen cycles would keep the first lines instead.
+    for number, words in enumerate(top_lines(641, 8)):
+        for stream, stream_words in enumerate(words):
+            delay = 1000 if stream == 0 else 0
+            case.line(line_start_cycle(number) + delay, stream_words, stream, number == 3 and stream != 3)
+    return case
+
+
 TOP_CASES = [top_workload, top_rows, top_stall, top_stall3, top_resetline, top_framing, top_oddsubfield,
-             top_filters, top_recordstall, top_latesubfield, top_lostend]
+             top_filters, top_recordstall, top_latesubfield, top_lostend, top_missend, top_twostreams,
+             top_threefirst, top_skew]
 
 
 def main(names):

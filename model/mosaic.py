@@ -22,6 +22,9 @@ HEADER_FLAG = 1 << 66
 ROW_END_FLAG = 1 << 65
 ROW_START_FLAG = 1 << 64
 
+# A first line is a scan line ahead of a line that is not first when it was completed this many cycles later
+OLD_AGE = 1024
+
 Row = namedtuple("Row", "use numbers misaligned")
 
 
@@ -81,15 +84,26 @@ class Mosaic:
             use = [True] * PARTITIONS
             if misaligned:
                 self.misaligned_rows = min(self.misaligned_rows + 1, COUNTER_MAX)
-                # A first line kept by the row before is kept no longer while two or more lines are first
-                kept_before = sum(first) >= 2 and any(first[g] and self.kept[g] for g in range(PARTITIONS))
-                if not kept_before:
+                if self.first_lines_ahead(heads) or self.first_line_kept(first):
                     use = [not line_first for line_first in first]
             self.send_row(heads, use, misaligned)
             self.kept = [not used for used in use]
             for g in range(PARTITIONS):
                 if use[g]:
                     self.taken[g] += 1
+
+    @staticmethod
+    def first_lines_ahead(heads):
+        # Lines reach the row buffer a nearly constant partition latency after they close at the inputs, so
+        # the done cycles stand in for the cycles at which the lines are complete in the row buffer.
+        first_done = [line.done_cycle for line in heads if line.first]
+        other_done = [line.done_cycle for line in heads if not line.first]
+        return max(first_done) - min(other_done) >= OLD_AGE
+
+    def first_line_kept(self, first):
+        # The others' packers may have been held behind a kept line, so their lines come late and the done
+        # cycles no longer show which lines are ahead.
+        return 1 <= sum(first) <= 2 and any(first[g] and self.kept[g] for g in range(PARTITIONS))
 
     def send_row(self, heads, use, misaligned):
         records = []

@@ -166,6 +166,7 @@ module top_tb;
   int row_total;
   int row_first_word [ROW_MAX+1];
   bit row_misaligned [ROW_MAX];
+  bit row_exact [ROW_MAX];          // compared word for word in a case that may lose lines
   int row_ready_cycle [ROW_MAX];
 
   // TIME
@@ -283,16 +284,22 @@ module top_tb;
     return second_text;
   endfunction
 
-  // TRAFFIC CASE OF A RUN
-  // The register runs end with traffic of their own case, after a fresh reset of both sides.
-  function automatic string traffic_case(input string name);
+  // TRAFFIC CASES OF A RUN
+  // The register runs end with traffic of their own cases, each after a fresh reset of both sides.
+  function automatic string traffic_case(input string name, input int index);
+    string names [$];
     case (name)
-      "registers": return "filters";
-      "reset_core": return "recordstall";
-      "reset_reg": return "latesubfield";
-      "reset_both": return "";
-      default: return name;
+      "registers": names = '{"filters"};
+      "reset_core": names = '{"recordstall"};
+      "reset_reg": names = '{"latesubfield"};
+      "reset_both": names = '{"missend", "twostreams"};
+      "lostend": names = '{"lostend", "threefirst"};
+      "oddsubfield": names = '{"oddsubfield", "skew"};
+      default: names = '{name};
     endcase
+    if (index < names.size())
+      return names[index];
+    return "";
   endfunction
 
   // REGISTER MODEL
@@ -540,7 +547,8 @@ module top_tb;
 
   // EXPECTED ROWS
   // A row begins at a word with mosaic_row_start. The model marks the first word of a misaligned row in bit 67,
-  // because a misaligned row that takes all four partitions has no fill records. With core resets in the case,
+  // because a misaligned row that takes all four partitions has no fill records, and in bit 68 a row that must
+  // lose nothing although its case may lose lines elsewhere. With core resets in the case,
   // each epoch between resets must give one row per line, with the same number of lines on every stream; its
   // rows may be cut short by the reset that ends it.
   task automatic expect_rows();
@@ -551,11 +559,14 @@ module top_tb;
           fail("too many rows for the bench");
         row_first_word[row_total] = i;
         row_misaligned[row_total] = exp_mosaic[i][67];
+        row_exact[row_total] = exp_mosaic[i][68];
+        if (row_exact[row_total] && !loss_allowed)
+          fail($sformatf("exp_mosaic.hex word %0d marks a row exact in a case that loses nothing", i));
         row_total++;
       end else if (i == 0) begin
         fail("exp_mosaic.hex does not begin with a row start");
-      end else if (exp_mosaic[i][67]) begin
-        fail($sformatf("exp_mosaic.hex word %0d marks a misaligned row but does not start a row", i));
+      end else if (exp_mosaic[i][68:67] != 2'b00) begin
+        fail($sformatf("exp_mosaic.hex word %0d marks a row but does not start one", i));
       end
     end
     row_first_word[row_total] = mosaic_count;
@@ -864,6 +875,7 @@ module top_tb;
   task automatic take_mosaic();
     logic [71:0] expected;
     int group;
+    bit lossy;
     if (!running)
       fail("mosaic word before any input");
     if (rx_row >= epoch_first_row[out_epoch+1])
@@ -879,11 +891,12 @@ module top_tb;
     if ({mosaic_header, mosaic_row_end, mosaic_row_start} !== expected[66:64])
       fail($sformatf("row %0d word %0d: header, row_end, row_start %b%b%b, expected %b", rx_row, rx_word,
                      mosaic_header, mosaic_row_end, mosaic_row_start, expected[66:64]));
+    lossy = loss_allowed && !row_exact[rx_row];
     if (!counts_only) begin
       if (expected[66]) begin
         group = (rx_word / 4) % STREAMS;
         if (rx_fill_group[group] || mosaic_data !== expected[63:0]) begin
-          if (loss_allowed && mosaic_data === {FILL_RECORD, FILL_RECORD} && (rx_word % 4 == 0 || rx_fill_group[group])) begin
+          if (lossy && mosaic_data === {FILL_RECORD, FILL_RECORD} && (rx_word % 4 == 0 || rx_fill_group[group])) begin
             rx_fill_group[group] = 1;
             if (rx_word % 4 == 3)
               dropped_groups[group]++;
@@ -895,7 +908,7 @@ module top_tb;
       end else begin
         for (int b = 0; b < 8; b++) begin
           if (mosaic_data[8*b +: 8] !== expected[8*b +: 8]) begin
-            if (loss_allowed && mosaic_data[8*b +: 8] === 8'd0)
+            if (lossy && mosaic_data[8*b +: 8] === 8'd0)
               rx_lossy = 1;
             else
               fail($sformatf("row %0d word %0d: %h, expected %h", rx_row, rx_word, mosaic_data, expected[63:0]));
@@ -1428,6 +1441,91 @@ module top_tb;
     $finish;
   endtask
 
+  // TRAFFIC
+  task automatic prepare_case();
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    case_dir = {case_dir, "/top_", traffic_name};
+    load_case();
+    if (error_count == 0)
+      expect_lines();
+    if (error_count == 0)
+      expect_rows();
+    if (error_count > 0) begin
+      finish_run();
+      #1;
+    end
+    plan_accesses();
+  endtask
+
+  task automatic fresh_reset();
+    schedule_core_reset(edge_count + 3, 100);
+    schedule_reg_reset(edge_count + 3, 10);
+    wait_resets_done();
+    shadow_reset();
+    clk_cycles(40);
+    check_register(ID, 32'h4443_0001);
+  endtask
+
+  task automatic traffic_run();
+    // case state
+    running = 0;
+    cycle = 0;
+    stim_next = 0;
+    reset_next = 0;
+    out_epoch = 0;
+    rx_row = 0;
+    rx_word = 0;
+    rx_lossy = 0;
+    rx_fill_group = 4'd0;
+    rows_started = 0;
+    rows_completed = 0;
+    misaligned_started = 0;
+    misaligned_completed = 0;
+    lossy_rows = 0;
+    for (int k = 0; k < STREAMS; k++)
+      dropped_groups[k] = 0;
+    $display("case top_%s", traffic_name);
+
+    // configuration
+    for (int i = 0; i < cfg_count; i++)
+      write_register(cfg_list[i][47:32], cfg_list[i][31:0]);
+    for (int i = 0; i < cfg_count; i++)
+      if (!counter_register(cfg_list[i][47:32]))
+        check_register(cfg_list[i][47:32], shadow[cfg_list[i][47:32]]);
+
+    // streams and rows
+    while (host_state != HOST_IDLE || op_head != op_tail)
+      advance();
+    cycle_zero = edge_count + 1;
+    running = 1;
+    while (!(cycle >= total_cycles && reset_next >= reset_count && !core_active && !reg_active &&
+             rx_row == row_total)) begin
+      if (plan_next < plan_total && cycle >= plan_cycle[plan_next]) begin
+        int ticket;
+        if (plan_write[plan_next])
+          ticket = queue_access(1, plan_addr[plan_next], shadow[plan_addr[plan_next]], plan_check[plan_next], 0);
+        else
+          ticket = queue_access(0, plan_addr[plan_next], 0, plan_check[plan_next], 0);
+        if (plan_reg_reset[plan_next] > 0) begin
+          while (op_raise_edge[ticket % QUEUE_MAX] < 0)
+            advance();
+          schedule_reg_reset(edge_count + 10 * plan_reg_reset[plan_next], 4);
+        end
+        plan_next++;
+      end else begin
+        advance();
+      end
+    end
+    clk_cycles(64);
+    check_counters();
+    running = 0;
+
+    if (test_name == "workload")
+      $display("FIGURE row_cycles %0d", row_cycles_max);
+    $display("%0d rows, %0d cycles", row_total, cycle);
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] unused;
@@ -1518,22 +1616,9 @@ module top_tb;
     register_run = test_name == "registers" || test_name == "reset_core" || test_name == "reset_reg" ||
                    test_name == "reset_both";
     register_traffic = !register_run && test_name != "workload";
-    traffic_name = traffic_case(test_name);
-    if (traffic_name != "") begin
-      if (!$value$plusargs("cases=%s", case_dir))
-        case_dir = "tests/cases";
-      case_dir = {case_dir, "/top_", traffic_name};
-      load_case();
-      if (error_count == 0)
-        expect_lines();
-      if (error_count == 0)
-        expect_rows();
-      if (error_count > 0) begin
-        finish_run();
-        #1;
-      end
-      plan_accesses();
-    end
+    traffic_name = traffic_case(test_name, 0);
+    if (traffic_name != "")
+      prepare_case();
 
     // initial reset of both sides
     schedule_core_reset(1, 100);
@@ -1552,54 +1637,16 @@ module top_tb;
         default: reset_run(3);
       endcase
       clk_cycles(64);
-      if (traffic_name == "") begin
-        finish_run();
-        #1;
-      end
-      schedule_core_reset(edge_count + 3, 100);
-      schedule_reg_reset(edge_count + 3, 10);
-      wait_resets_done();
-      shadow_reset();
-      clk_cycles(40);
-      check_register(ID, 32'h4443_0001);
     end
 
-    // configuration of the case
-    for (int i = 0; i < cfg_count; i++)
-      write_register(cfg_list[i][47:32], cfg_list[i][31:0]);
-    for (int i = 0; i < cfg_count; i++)
-      if (!counter_register(cfg_list[i][47:32]))
-        check_register(cfg_list[i][47:32], shadow[cfg_list[i][47:32]]);
-
-    // traffic
-    while (host_state != HOST_IDLE || op_head != op_tail)
-      advance();
-    cycle_zero = edge_count + 1;
-    running = 1;
-    while (!(cycle >= total_cycles && reset_next >= reset_count && !core_active && !reg_active &&
-             rx_row == row_total)) begin
-      if (plan_next < plan_total && cycle >= plan_cycle[plan_next]) begin
-        int ticket;
-        if (plan_write[plan_next])
-          ticket = queue_access(1, plan_addr[plan_next], shadow[plan_addr[plan_next]], plan_check[plan_next], 0);
-        else
-          ticket = queue_access(0, plan_addr[plan_next], 0, plan_check[plan_next], 0);
-        if (plan_reg_reset[plan_next] > 0) begin
-          while (op_raise_edge[ticket % QUEUE_MAX] < 0)
-            advance();
-          schedule_reg_reset(edge_count + 10 * plan_reg_reset[plan_next], 4);
-        end
-        plan_next++;
-      end else begin
-        advance();
-      end
+    for (int index = 0; traffic_name != ""; index++) begin
+      if (index > 0)
+        prepare_case();
+      if (register_run || index > 0)
+        fresh_reset();
+      traffic_run();
+      traffic_name = traffic_case(test_name, index + 1);
     end
-    clk_cycles(64);
-    check_counters();
-
-    if (test_name == "workload")
-      $display("FIGURE row_cycles %0d", row_cycles_max);
-    $display("%0d rows, %0d cycles", row_total, cycle);
     finish_run();
   end
 

@@ -9,7 +9,9 @@ COMMITTED = Path(__file__).resolve().parents[2] / "tests" / "cases"
 
 
 @pytest.mark.parametrize("builder", [gen_cases.group_workload, gen_cases.group_estimator, gen_cases.group_reset,
-                                     gen_cases.group_history, gen_cases.top_lostend])
+                                     gen_cases.group_history, gen_cases.top_lostend,
+                                     gen_cases.top_missend, gen_cases.top_twostreams,
+                                     gen_cases.top_threefirst, gen_cases.top_skew])
 def test_committed_case_is_current(builder, tmp_path):
     case = builder()
     gen_cases.write_case(case, tmp_path)
@@ -80,10 +82,58 @@ def test_known_losses_need_a_stall_past_the_last_line_start():
 
 # MISSED SUB-FIELD END AT THE TOP
 
-def test_lost_end_runs_one_partition_a_line_ahead_until_the_next_subfield():
+def test_lost_end_takes_all_four_once_and_stays_in_step():
     mosaic = gen_cases.run_top(gen_cases.top_lostend())
-    ahead = [row.numbers[2] - row.numbers[0] for row in mosaic.rows]
-    assert all(row.numbers[0] == row.numbers[1] == row.numbers[3] for row in mosaic.rows)
-    assert ahead == [0] * 5 + [1] * 8 + [0] * 10
-    assert [index for index, row in enumerate(mosaic.rows) if row.misaligned] == [4, 5, 12]
-    assert mosaic.misaligned_rows == 3
+    assert all(len(set(row.numbers)) == 1 and row.use == (True,) * 4 for row in mosaic.rows)
+    assert [index for index, row in enumerate(mosaic.rows) if row.misaligned] == [4]
+    assert mosaic.misaligned_rows == 1
+
+
+def test_missed_end_runs_one_partition_a_line_out_of_step_until_the_next_subfield():
+    case = gen_cases.top_missend()
+    mosaic = gen_cases.run_top(case)
+    # partition 2's line numbers from line 3 on are a scan line behind the others'
+    scan_lines = [[number + (group == 2 and number >= 3) for group, number in enumerate(row.numbers)]
+                  for row in mosaic.rows]
+    ahead = [lines[2] - lines[0] for lines in scan_lines]
+    assert ahead == [0] * 3 + [1] * 9 + [0] * 10
+    assert [index for index, row in enumerate(mosaic.rows) if row.misaligned] == [4, 11]
+    assert mosaic.rows[4].use == (True,) * 4 and mosaic.rows[11].use == (True, True, False, True)
+    assert case.flags == 0 and mosaic.partitions[2].framing_errors == 512
+
+
+def test_two_streams_realign_at_line_7_and_lose_nothing_from_line_9():
+    case = gen_cases.top_twostreams()
+    mosaic = gen_cases.run_top(case)
+    scan_lines = [[number + 2 * (group < 2 and number >= 2) for group, number in enumerate(row.numbers)]
+                  for row in mosaic.rows]
+    assert [index for index, lines in enumerate(scan_lines) if len(set(lines)) > 1] == [2, 3, 4, 5, 6]
+    assert [row.use for row in mosaic.rows[5:7]] == [(False, False, True, True)] * 2
+    assert mosaic.misaligned_rows == 2
+
+    # every row from line 9 on carries the exact mark, and no earlier one
+    words = gen_cases.marked_words(mosaic, case.exact_from_row)
+    starts = [word for word in words if word & gen_cases.ROW_START_FLAG]
+    assert [bool(word & gen_cases.EXACT_MARK) for word in starts] == [False] * 9 + [True] * 11
+    assert not any(word & gen_cases.EXACT_MARK for word in words if not word & gen_cases.ROW_START_FLAG)
+
+
+def test_exact_rows_need_a_case_that_may_lose_lines(tmp_path):
+    case = gen_cases.top_twostreams()
+    case.flags = 0
+    with pytest.raises(ValueError):
+        gen_cases.write_case(case, tmp_path)
+
+
+def test_three_first_lines_beside_a_kept_one_are_taken_with_the_fourth():
+    mosaic = gen_cases.run_top(gen_cases.top_threefirst())
+    assert [(index, row.use) for index, row in enumerate(mosaic.rows) if row.misaligned] == [
+        (4, (False, True, True, True)), (5, (True,) * 4)]
+    assert [row.numbers for row in mosaic.rows[4:]] == [[4, 4, 4, 4], [4, 5, 5, 5], [5, 6, 6, 6], [6, 7, 7, 7]]
+    assert [partition.framing_errors for partition in mosaic.partitions] == [512, 0, 0, 1]
+
+
+def test_first_lines_less_than_old_age_behind_are_taken():
+    mosaic = gen_cases.run_top(gen_cases.top_skew())
+    assert [(index, row.use) for index, row in enumerate(mosaic.rows) if row.misaligned] == [(4, (True,) * 4)]
+    assert all(len(set(row.numbers)) == 1 for row in mosaic.rows)

@@ -65,14 +65,67 @@ module mosaic_assembler (
   endgenerate
 
   // MISALIGNED ROWS
-  // A row whose lines disagree keeps the lines that are first of a sub-field. While at least half of them are
-  // first, a line is kept for one row at most, so that a partition which missed a sub-field end holds the
-  // others for one row and not for the whole sub-field.
+  // A row whose lines disagree keeps its first lines when one of them was completed OLD_AGE cycles or more after
+  // one of its lines that is not first: the partitions with first lines are then a scan line ahead. While one or two
+  // lines are first, a first line kept by the row before is kept again, because the others' packers may have been
+  // held and their lines completed late. Otherwise the partitions whose lines are not first missed a sub-field end,
+  // their lines are as new as the first lines or newer, and the row takes all four.
+  localparam [9:0] OLD_AGE = 10'd1023;
+
+  reg  [7:0]  full_seen;                // line_full one cycle before
+  wire [7:0]  full_rise = line_full & ~full_seen;
+  wire [7:0]  line_old;                 // the line has been complete for OLD_AGE cycles or more
+  wire [63:0] earlier;                  // bit 8i+j: line j was old when line i was completed
+
+  always @(posedge clk) begin
+    if (rst) begin
+      full_seen <= 8'h00;
+    end else begin
+      full_seen <= line_full;
+    end
+  end
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : line_order
+      reg [9:0] age;                    // cycles since the line was completed, held at OLD_AGE
+      reg [7:0] older;                  // lines that were old when this one was completed
+      assign line_old[g] = age == OLD_AGE;
+
+      // A row can start in the cycle in which its last line is completed, before older is loaded or cleared.
+      assign earlier[8 * g + 7 : 8 * g] = (full_rise[g] ? line_old & line_full : older) & ~full_rise;
+      always @(posedge clk) begin
+        if (rst) begin
+          age   <= 10'd0;
+          older <= 8'h00;
+        end else if (full_rise[g]) begin
+          age   <= 10'd0;
+          older <= line_old & line_full & ~full_rise;
+        end else begin
+          if (line_full[g] & ~line_old[g]) begin
+            age <= age + 10'd1;
+          end
+          older <= older & ~full_rise;
+        end
+      end
+    end
+  endgenerate
+
+  // first_after[g]: partition g's line is first and was completed when a line that is not first was old
+  wire [3:0] first_after;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : first_order
+      wire [7:0] older_lines = line_pair[g] ? earlier[16 * g + 15 : 16 * g + 8] : earlier[16 * g + 7 : 16 * g];
+      wire [3:0] older_slots = {older_lines[{2'd3, line_pair[3]}], older_lines[{2'd2, line_pair[2]}],
+                                older_lines[{2'd1, line_pair[1]}], older_lines[{2'd0, line_pair[0]}]};
+      assign first_after[g] = line_is_first[g] & |(older_slots & ~line_is_first);
+    end
+  endgenerate
+
   wire       lines_agree = (line_is_first == 4'b0000) | (line_is_first == 4'b1111);
   wire [2:0] first_count = {2'd0, line_is_first[0]} + {2'd0, line_is_first[1]}
                          + {2'd0, line_is_first[2]} + {2'd0, line_is_first[3]};
-  wire       first_kept  = |(line_is_first & ~taken);
-  wire       take_all    = lines_agree | ((first_count[2:1] != 2'd0) & first_kept);
+  wire       first_kept  = |(line_is_first & ~taken) & ~first_count[2] & (first_count[1:0] != 2'd3);
+  wire       take_all    = lines_agree | ~(|first_after | first_kept);
   wire       row_start   = (phase == PHASE_IDLE) & (&line_ready);
 
   // From the stages below
