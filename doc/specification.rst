@@ -339,9 +339,15 @@ column P_B (registers). The row is built in beamlet order, with end = 0 at the s
     if w > 0:  end = start + w
 
 Every other column holds ``FILL``. A row is at most 2,064 words (16 header words and 2,048 row words at full
-width, 32 x 512 pixels). With ``mosaic_ready`` high the assembler sends a word every cycle, so a row takes at most
-2,063 cycles from its first word to its last. Packer writes win over the assembler's reads of the same macro, so
-after a misaligned row, when a packer can write to the pair that a row reads, that row can take longer.
+width, 32 x 512 pixels). With ``mosaic_ready`` high a row of n words takes at most n - 1 + 128 cycles from its first
+word to its last, and at most n - 1 + 640 cycles in a misaligned row or a row after one. An aligned row with the
+default placement that follows an aligned row takes n - 1 cycles. The assembler sends a word every cycle except at
+the boundaries between two beamlets' segments, and each of the at most 31 boundaries costs up to four cycles: a word
+that holds pixels of both segments takes a cycle for each, and the next segment's first source words are read only
+once the last ones of the segment before have been used. Packer writes win over the assembler's reads of the same
+macro. When the lines of a row lie in different pairs of the row buffer, as in a misaligned row and in the rows after
+one that kept lines, each of the four packers can write one line (128 words) into a pair that the row reads, which
+adds up to 512 cycles.
 
 Each line of a partition carries its first-of-sub-field flag. If the four lines of a row agree, the row is normal.
 If they disagree, the row is counted as misaligned (``MISALIGNED_ROWS``). A line counts as completed in the first
