@@ -108,3 +108,6 @@ export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
 export ECO_SLEW_PINS = 2000
 # Nets longer than this get repeaters in the ECO: at SS a BUFx16f's 164 um net reached 387 ps of slew against 320.
 export ECO_MAX_WIRE_LENGTH = 120
+# Routed again alone after the ECO (flow/common/eco_reroute.tcl): sign-off's routing check of bg-14 found one M3
+# corner spacing between these two nets in the ECO's routing, where the router's own count ended at 0 violations.
+export ECO_REROUTE_NETS = net7061 _034168_
