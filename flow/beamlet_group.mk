@@ -14,7 +14,7 @@ BEAMLET_GROUP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: beamlet_group-synth beamlet_group-floorplan beamlet_group-global-place beamlet_group-place
 .PHONY: beamlet_group-check beamlet_group-check-floorplan beamlet_group-reports beamlet_group-image
 .PHONY: beamlet_group-views beamlet_group-cts beamlet_group-grt beamlet_group-route beamlet_group-finish
-.PHONY: beamlet_group-gds beamlet_group-eco beamlet_group-eco-reroute beamlet_group-layout
+.PHONY: beamlet_group-gds beamlet_group-eco beamlet_group-eco-wires beamlet_group-layout
 
 # STAGES
 # Each stage starts again from the database that the stage before it left.
@@ -49,19 +49,19 @@ beamlet_group-gds:
 	$(BEAMLET_GROUP_ORFS) do-gds
 
 # ECO on the routed database: repair of what routing left (flow/common/eco.tcl), a new 6_1_fill.odb, and the final
-# report made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb. The nets listed in
-# ECO_REROUTE_NETS are then routed again alone (flow/common/eco_reroute.tcl; the ECO's result is kept as
+# report made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb. The nets in the DEF
+# that ECO_WIRE_PATCH names then get its wiring (flow/common/eco_wires.tcl; the ECO's result is kept as
 # 6_1_fill_eco.odb). Then the threshold-voltage ECO (flow/common/eco_vt.tcl) reads the final report's extraction;
 # where it swaps cells it writes 6_1_fill.odb again (no wire changes), and the final report is made once more. The
-# GDS comes last. beamlet_group-eco-reroute restarts from the ECO's result.
+# GDS comes last. beamlet_group-eco-wires restarts from the ECO's result.
 beamlet_group-eco:
 	cp $(BEAMLET_GROUP_RESULTS)/6_1_fill.odb $(BEAMLET_GROUP_RESULTS)/6_1_fill_routed.odb
 	$(BEAMLET_GROUP_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(MAKE) --no-print-directory beamlet_group-eco-reroute
+	$(MAKE) --no-print-directory beamlet_group-eco-wires
 
-beamlet_group-eco-reroute:
+beamlet_group-eco-wires:
 	cp $(BEAMLET_GROUP_RESULTS)/6_1_fill.odb $(BEAMLET_GROUP_RESULTS)/6_1_fill_eco.odb
-	$(BEAMLET_GROUP_ORFS) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_eco_reroute
+	$(BEAMLET_GROUP_ORFS) run RUN_SCRIPT=flow/common/eco_wires.tcl RUN_LOG_NAME_STEM=6_eco_wires
 	$(BEAMLET_GROUP_ORFS) do-6_report
 	$(BEAMLET_GROUP_ORFS) run RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	if [ $(BEAMLET_GROUP_RESULTS)/6_1_fill.odb -nt $(BEAMLET_GROUP_RESULTS)/6_final.odb ]; then $(BEAMLET_GROUP_ORFS) do-6_report; fi

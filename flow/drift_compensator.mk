@@ -21,7 +21,7 @@ DRIFT_COMPENSATOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: drift_compensator-synth drift_compensator-floorplan drift_compensator-place drift_compensator-check \
     drift_compensator-reports drift_compensator-sources drift_compensator-cts drift_compensator-grt \
     drift_compensator-route drift_compensator-finish drift_compensator-gds drift_compensator-layout drift_compensator-eco \
-    drift_compensator-eco-reroute drift_compensator-clock-groups
+    drift_compensator-eco-wires drift_compensator-clock-groups
 
 drift_compensator-synth:
 	$(DRIFT_COMPENSATOR_ORFS) clean_synth
@@ -54,19 +54,19 @@ drift_compensator-gds:
 	$(DRIFT_COMPENSATOR_ORFS) do-gds
 
 # ECO on the routed database: repair of what routing left (flow/common/eco.tcl), a new 6_1_fill.odb, and the final
-# report made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb. The nets listed in
-# ECO_REROUTE_NETS are then routed again alone (flow/common/eco_reroute.tcl; the ECO's result is kept as
+# report made again from it. The routed database before the ECO is kept as 6_1_fill_routed.odb. The nets in the DEF
+# that ECO_WIRE_PATCH names then get its wiring (flow/common/eco_wires.tcl; the ECO's result is kept as
 # 6_1_fill_eco.odb). Then the threshold-voltage ECO (flow/common/eco_vt.tcl) reads the final report's extraction;
 # where it swaps cells it writes 6_1_fill.odb again (no wire changes), and the final report is made once more. The
-# GDS comes last. drift_compensator-eco-reroute restarts from the ECO's result.
+# GDS comes last. drift_compensator-eco-wires restarts from the ECO's result.
 drift_compensator-eco:
 	cp $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill.odb $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill_routed.odb
 	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(MAKE) --no-print-directory drift_compensator-eco-reroute
+	$(MAKE) --no-print-directory drift_compensator-eco-wires
 
-drift_compensator-eco-reroute:
+drift_compensator-eco-wires:
 	cp $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill.odb $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill_eco.odb
-	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_eco_reroute
+	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=flow/common/eco_wires.tcl RUN_LOG_NAME_STEM=6_eco_wires
 	$(DRIFT_COMPENSATOR_ORFS) do-6_report
 	$(DRIFT_COMPENSATOR_ORFS) run RUN_SCRIPT=flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	if [ $(DRIFT_COMPENSATOR_RESULTS)/6_1_fill.odb -nt $(DRIFT_COMPENSATOR_RESULTS)/6_final.odb ]; then $(DRIFT_COMPENSATOR_ORFS) do-6_report; fi

@@ -108,6 +108,10 @@ export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
 export ECO_SLEW_PINS = 2000
 # Nets longer than this get repeaters in the ECO: at SS a BUFx16f's 164 um net reached 387 ps of slew against 320.
 export ECO_MAX_WIRE_LENGTH = 120
-# Routed again alone after the ECO (flow/common/eco_reroute.tcl): sign-off's routing check of bg-14 found one M3
-# corner spacing between these two nets in the ECO's routing, where the router's own count ended at 0 violations.
-export ECO_REROUTE_NETS = net7061 _034168_
+# Wiring that replaces the ECO's for the nets that the file holds (flow/common/eco_wires.tcl): sign-off's routing check
+# of bg-14 found one M3 corner spacing between net7061 and _034168_ in the ECO's routing, where the router's own count
+# ended at 0 violations. The file is written by flow/beamlet_group/eco_wires.py, which states the change. A new route
+# of the whole partition on the ECO's guides, with those two nets' wires destroyed, stopped with DRT-1231 on pins of
+# other nets after 954 markers in its first pass and no fall in two more.
+export ECO_WIRE_PATCH = $(DESIGN_DIR)/eco_wires.def
+export ECO_WIRE_CHECK_BOX = 74.0 201.5 77.5 204.5
