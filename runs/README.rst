@@ -34,6 +34,10 @@ bg-11    beamlet_group      make signoff (PASS)       0      0       +8.8   0   
 dc-12    drift_compensator  make signoff (FAIL)       0      0       +3.0   0        0     4,757
 bg-12    beamlet_group      make signoff (PASS)       0      0       +8.8   0        0     9,523
 dc-13    drift_compensator  make signoff (PASS)       0      0       +9.7   0        0     4,790
+bg-13    beamlet_group      GDS and sign-off (FAIL)   0      0       +8.3   0        0     10,359
+dc-14    drift_compensator  GDS and sign-off (probe)  0      0       +4.1   0        0     4,732
+bg-14    beamlet_group      patch, sign-off (PASS)    0      0       +9.0   0        0     10,359
+dc-15    drift_compensator  GDS and sign-off (PASS)   0      0       +5.9   0        0     4,811
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
 Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
@@ -70,13 +74,19 @@ ct-02's there.
 bg-12, dc-13 and ft-11 are one uninterrupted ``make signoff`` from a clean checkout of 2b807e3, the second release
 run of 1.1, in ``bg-12-dc-13-make-signoff.rst``: SIGNOFF PASS at both levels with the top ECO's near-miss slew
 repair, the ``--release`` runs on its databases and the hand-off from a clean tree.
+bg-13, dc-14, bg-14, dc-15 and ft-12 lay out the RTL changes d6f791e and 8cc26a6 stage by stage in one build folder,
+in ``bg-13-bg-14-dc-15-layout.rst``: bg-13 (the partition at d6f791e) failed sign-off on slew, which the ECO of 63ab9ff
+mends; dc-14 is the top at d6f791e, whose top RTL 8cc26a6 replaces; bg-14 is bg-13's routed database through the ECO
+of 63ab9ff and the wire patch of fffff53; dc-15 is the top at e1ce2de on bg-14's views; ft-12 is their flat timing
+(tables in ``flat/ft-12``). None of them is a release run.
 ft-01 is the flat timing of bg-04 and dc-03 and ft-02 that of bg-05 and dc-04, with their tables in ``flat/ft-01``
 and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ft-03 times ft-02's databases again with every endpoint
 of shift mode timed and measures the port budgets (``flat/ft-03``). vw-01 compares the partition's timing views with
 flat timing. ``signoff.csv`` holds the figures that the sign-off command recorded
 (``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02, the routed layouts of bg-10 and dc-11,
 ``ct-02_drift_compensator_routed_cells.png``, ``bg-11_beamlet_group_routed_cells.png`` (bg-12's is byte for
-byte the same), ``dc-12_drift_compensator_routed_cells.png`` and ``dc-13_drift_compensator_routed_cells.png``:
+byte the same), ``dc-12_drift_compensator_routed_cells.png``, ``dc-13_drift_compensator_routed_cells.png``,
+``bg-14_beamlet_group_routed_cells.png`` and ``dc-15_drift_compensator_routed_cells.png``:
 the ``*_routed.png`` pictures are the flow's own final routing images, the ``*_cells.png`` ones come from
 ``scripts/layout_picture.py``.
 
@@ -90,4 +100,7 @@ left free, ``make scan-func-proof-selftest``), the hand-off (a missing view and 
 without a reset (``make fourstate-selftest``), the placed-database check (a misspelt port, missing output delays,
 overlapping macros, an unconnected buffer, a macro without grid vias), the partition floorplan check (a macro turned
 to R0), the top floorplan check (partitions moved and mis-mirrored), the views script (supply pins asked on M5), and the
-partition's memory placement (a stack gap of 0.5 um, not a whole number of M4 tracks: FLW-0912).
+partition's memory placement (a stack gap of 0.5 um, not a whole number of M4 tracks: FLW-0912), the wire patch stage
+(``flow/common/eco_wires.tcl`` given bg-14's unpatched routing of ``net7061`` as its patch: FLW-0919 on the M3
+corner spacing to ``_034168_``) and its patch generator (``eco_wires.py`` on a DEF with one of the lines that it
+changes altered).
