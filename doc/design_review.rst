@@ -85,21 +85,30 @@ Faults found at the ports
 Case Failing case                               Severity  Fix                                          Covered by
 ==== ========================================== ========= ============================================ ==========================================
 7    One stream loses the 512th word of a       serious   A misaligned row keeps its first lines only  top: lostend
-     sub-field's last line; the rows take that            when they were completed a line period
-     partition alone for a whole sub-field and            after a line that is not first, or when one
-     the other three lose 8 lines each                    or two lines are first and one was kept by
-                                                          the row before; the partition stays in step
+     sub-field's last line; the rows take that            when one of them started later than a line
+     partition alone for a whole sub-field and            that is not first, by the counts of line
+     the other three lose 8 lines each                    starts that the partitions accepted; the
+                                                          partition stays in step
 8    65,536 lines pending in a stall wrap the   serious   17-bit counts; the backlog limit of 65,535   ``make bench-backlog``
      resampler's counts, and the owed lines               lines stated for both ports
      are never sent
 9    A backlog of more than 64 lines overwrites serious   The numbers of sub-field-start lines wait in group: history
      the first flags of lines not yet begun               a queue of 64 until their lines begin
-10   One stream's last line of a sub-field      serious   As case 7: the row at the sub-field start    top: missend
-     comes without its line start; the rows               takes all four, and the partition runs a
-     pair that partition two lines ahead, and             line out of step until the next one
-     the other three lose 8 lines each
-11   Two streams miss the line starts of two    serious   As case 7: the two first lines are kept      top: twostreams
-     lines; with a first line kept for one row            until the others' first lines arrive, and
-     at most, the rows never realign and the              the rows realign at the sub-field start
-     other two lose a line in every row
+10   One stream's last line of a sub-field      serious   As case 7: the partition's line at the       top: missend
+     comes without its line start; the rows               sub-field start is not first but started
+     pair that partition two lines ahead, and             later, so the row takes all four, and the
+     the other three lose 8 lines each                    partition runs a line out of step until the
+                                                          next one
+11   Two streams miss the line starts of two    serious   As case 7: the two partitions' counts stay   top: twostreams
+     lines; with a first line kept for one row            below the others' until the others' first
+     at most, the rows never realign and the              lines arrive, so their first lines are kept
+     other two lose a line in every row                   for two rows and the rows realign at the
+                                                          sub-field start
+12   One stream misses a line start, or loses   serious   As case 7: scan order is taken from the line top: stallmiss, stallcut
+     the 512th word of a sub-field's last line,           starts that the partitions accept, counted
+     and a lossless mosaic_ready stall moves              in rounds, which output stalls and fill
+     the cycles in which lines reach the row              lines do not move
+     buffer; the rows pair that partition's
+     lines with another scan line of the others
+     for a whole sub-field
 ==== ========================================== ========= ============================================ ==========================================

@@ -350,15 +350,20 @@ one that kept lines, each of the four packers can write one line (128 words) int
 adds up to 512 cycles.
 
 Each line of a partition carries its first-of-sub-field flag. If the four lines of a row agree, the row is normal.
-If they disagree, the row is counted as misaligned (``MISALIGNED_ROWS``). A line counts as completed in the first
-cycle in which the row buffer holds all of it. A misaligned row keeps its first lines when one of them was completed
-at least 1,024 cycles after one of its lines that is not first, or when one or two of its lines are first and one of
-them was kept by the row before. It then takes only the partitions whose line is not first, and the others keep their
-line for the next row, with their beamlets ``FILL`` in this row and fill records in its header. Otherwise the row
-takes all four partitions. In lockstep streams the lines of one scan line are completed within a few cycles of one
-another, and the lines of successive scan lines about a line period apart, so the rule keeps a first line when it
-belongs to a later scan line than the others. The second condition keeps a first line for more than one row when the
-others' packers were held and their lines were completed late.
+If they disagree, the row is counted as misaligned (``MISALIGNED_ROWS``). A misaligned row keeps its first lines when
+one of them started later than one of its lines that is not first. It then takes only the partitions whose line is
+not first, and the others keep their line for the next row, with their beamlets ``FILL`` in this row and fill records
+in its header. Otherwise the row takes all four partitions.
+
+The order in which lines started is taken from the line starts that the partitions accept at their inputs, which
+output stalls and fill lines do not move. For each partition the assembler counts the lines started and not yet taken
+by a row. Line starts are counted in rounds. A round closes, and its starts are counted, when every partition has
+accepted a line start in it. A partition's second line start in a round closes the round without it and opens the
+next. Of two lines in a row, the one whose partition has the smaller count started later. In lockstep streams a round
+is one scan line. A stream whose line starts lag the others' by less than a line period is counted with them. A
+missed line start on any stream is then counted as in lockstep, and so is an extra one on another stream, but an extra
+line start on the lagging stream can be counted as an early start of its next line. The counts are exact while they
+differ by fewer than 65,536 lines.
 
 - A partition that missed a line start is a line short, so it reaches the first line of a sub-field one row early.
   That line is kept for one row, and the rows realign at the sub-field start.

@@ -133,12 +133,14 @@ def run_top(case):
         mosaic.write_register(address, data)
     for time, kind, entry in accepted_events(case):
         if entry is None:
+            mosaic.end_cycle()
             for partition in mosaic.partitions:
                 check_drained(partition.lines, time, TOP_DRAIN, case.name)
             mosaic.reset()
             continue
         cycle, stream, flags, data = entry
         mosaic.accept(stream, data, flags & LINE_START, flags & SUBFIELD_END, cycle)
+    mosaic.end_cycle()
     return mosaic
 
 
@@ -682,9 +684,9 @@ def top_threefirst():
 
 def top_skew():
     case = Case("top_skew", top=True)
-    # Stream 0 runs 1,000 cycles behind the others and stream 3 misses the sub-field end of line 3. Partition 0's
-    # first line of line 4 is completed just short of 1,024 cycles after partition 3's line, so the row takes all
-    # four, and an age threshold cut by a few dozen cycles would keep the first lines instead.
+    # Stream 0 runs 1,000 cycles behind the others and stream 3 misses the sub-field end of line 3. Stream 0's line
+    # starts are counted in the same rounds as the others', so the row of line 4 takes all four and no row pairs
+    # different scan lines.
     for number, words in enumerate(top_lines(641, 8)):
         for stream, stream_words in enumerate(words):
             delay = 1000 if stream == 0 else 0
@@ -692,9 +694,38 @@ def top_skew():
     return case
 
 
+def top_stallmiss():
+    case = Case("top_stallmiss", top=True)
+    # Line 5 of stream 1 comes without its line start, and mosaic_ready is low for 1,800 cycles from 33 cycles
+    # before line 12. Row 11 must keep partition 1's first line, which is line 12, and from row 12 on every row
+    # holds one scan line.
+    for number, words in enumerate(top_lines(651, 16)):
+        for stream, stream_words in enumerate(words):
+            case.line(line_start_cycle(number), stream_words, stream, number in (3, 11),
+                      line_start=(number, stream) != (5, 1))
+    stall = 1800
+    case.ready = (STALL_WINDOW, line_start_cycle(12) - 33, stall)
+    case.extra_cycles = stall
+    return case
+
+
+def top_stallcut():
+    case = Case("top_stallcut", top=True)
+    # Stream 2 loses the last word of line 11, the one with the sub-field end, and mosaic_ready is low for 5,200
+    # cycles from 31 cycles before line 11. Row 12 must take line 12 of all four, and every row holds one scan line.
+    for number, words in enumerate(top_lines(661, 16)):
+        for stream, stream_words in enumerate(words):
+            count = LINE_PIXELS - 1 if (number, stream) == (11, 2) else LINE_PIXELS
+            case.line(line_start_cycle(number), stream_words, stream, number in (3, 11), count=count)
+    stall = 5200
+    case.ready = (STALL_WINDOW, line_start_cycle(11) - 31, stall)
+    case.extra_cycles = stall
+    return case
+
+
 TOP_CASES = [top_workload, top_rows, top_stall, top_stall3, top_resetline, top_framing, top_oddsubfield,
              top_filters, top_recordstall, top_latesubfield, top_lostend, top_missend, top_twostreams,
-             top_threefirst, top_skew]
+             top_threefirst, top_skew, top_stallmiss, top_stallcut]
 
 
 def main(names):

@@ -22,9 +22,6 @@ HEADER_FLAG = 1 << 66
 ROW_END_FLAG = 1 << 65
 ROW_START_FLAG = 1 << 64
 
-# A first line is a scan line ahead of a line that is not first when it was completed this many cycles later
-OLD_AGE = 1024
-
 Row = namedtuple("Row", "use numbers misaligned")
 
 
@@ -46,7 +43,10 @@ class Mosaic:
         self.misaligned_rows = 0
         self.row_count = 0
         self.taken = [len(partition.lines) for partition in self.partitions]
-        self.kept = [False] * PARTITIONS
+        self.counts = [0] * PARTITIONS
+        self.in_round = [False] * PARTITIONS
+        self.starts = []
+        self.cycle = None
 
     # REGISTERS
 
@@ -70,9 +70,37 @@ class Mosaic:
 
     # DETECTOR STREAMS
 
-    def accept(self, stream, data, line_start, subfield_end, cycle=0):
+    # Words come in time order. The line starts of one cycle are counted together, and rows are decided once
+    # every word of the cycle is in, so end_cycle must also follow the last word and come before a reset.
+    def accept(self, stream, data, line_start, subfield_end, cycle):
+        if cycle != self.cycle:
+            self.end_cycle()
+            self.cycle = cycle
+        if line_start:
+            self.starts.append(stream)
         self.partitions[stream].accept(data, line_start, subfield_end, cycle)
+
+    def end_cycle(self):
+        self.count_starts()
         self.assemble()
+
+    # LINE ORDER
+
+    def count_starts(self):
+        starts = set(self.starts)
+        self.starts = []
+        if any(self.in_round[g] for g in starts):
+            self.close_round()
+        for g in starts:
+            self.in_round[g] = True
+        if all(self.in_round):
+            self.close_round()
+
+    def close_round(self):
+        for g in range(PARTITIONS):
+            if self.in_round[g]:
+                self.counts[g] += 1
+        self.in_round = [False] * PARTITIONS
 
     # ROWS
 
@@ -84,26 +112,20 @@ class Mosaic:
             use = [True] * PARTITIONS
             if misaligned:
                 self.misaligned_rows = min(self.misaligned_rows + 1, COUNTER_MAX)
-                if self.first_lines_ahead(heads) or self.first_line_kept(first):
+                if self.first_line_later(first):
                     use = [not line_first for line_first in first]
             self.send_row(heads, use, misaligned)
-            self.kept = [not used for used in use]
             for g in range(PARTITIONS):
                 if use[g]:
                     self.taken[g] += 1
+                    self.counts[g] -= 1
 
-    @staticmethod
-    def first_lines_ahead(heads):
-        # Lines reach the row buffer a nearly constant partition latency after they close at the inputs, so
-        # the done cycles stand in for the cycles at which the lines are complete in the row buffer.
-        first_done = [line.done_cycle for line in heads if line.first]
-        other_done = [line.done_cycle for line in heads if not line.first]
-        return max(first_done) - min(other_done) >= OLD_AGE
-
-    def first_line_kept(self, first):
-        # The others' packers may have been held behind a kept line, so their lines come late and the done
-        # cycles no longer show which lines are ahead.
-        return 1 <= sum(first) <= 2 and any(first[g] and self.kept[g] for g in range(PARTITIONS))
+    # The top decides a row only at row start, when more rounds may have closed. They add to every partition
+    # alike, so the order holds unless a line start is missed or added in between.
+    def first_line_later(self, first):
+        first_counts = [self.counts[g] for g in range(PARTITIONS) if first[g]]
+        other_counts = [self.counts[g] for g in range(PARTITIONS) if not first[g]]
+        return min(first_counts) < max(other_counts)
 
     def send_row(self, heads, use, misaligned):
         records = []

@@ -285,7 +285,8 @@ module top_tb;
   endfunction
 
   // TRAFFIC CASES OF A RUN
-  // The register runs end with traffic of their own cases, each after a fresh reset of both sides.
+  // A run may take several cases in turn, each after a fresh reset of both sides, and the register runs end with
+  // traffic of their own cases.
   function automatic string traffic_case(input string name, input int index);
     string names [$];
     case (name)
@@ -295,6 +296,8 @@ module top_tb;
       "reset_both": names = '{"missend", "twostreams"};
       "lostend": names = '{"lostend", "threefirst"};
       "oddsubfield": names = '{"oddsubfield", "skew"};
+      "stall": names = '{"stall", "stallmiss"};
+      "framing": names = '{"framing", "stallcut"};
       default: names = '{name};
     endcase
     if (index < names.size())

@@ -11,7 +11,8 @@ COMMITTED = Path(__file__).resolve().parents[2] / "tests" / "cases"
 @pytest.mark.parametrize("builder", [gen_cases.group_workload, gen_cases.group_estimator, gen_cases.group_reset,
                                      gen_cases.group_history, gen_cases.top_lostend,
                                      gen_cases.top_missend, gen_cases.top_twostreams,
-                                     gen_cases.top_threefirst, gen_cases.top_skew])
+                                     gen_cases.top_threefirst, gen_cases.top_skew,
+                                     gen_cases.top_stallmiss, gen_cases.top_stallcut])
 def test_committed_case_is_current(builder, tmp_path):
     case = builder()
     gen_cases.write_case(case, tmp_path)
@@ -133,7 +134,32 @@ def test_three_first_lines_beside_a_kept_one_are_taken_with_the_fourth():
     assert [partition.framing_errors for partition in mosaic.partitions] == [512, 0, 0, 1]
 
 
-def test_first_lines_less_than_old_age_behind_are_taken():
+def test_lagging_stream_is_counted_with_the_others():
     mosaic = gen_cases.run_top(gen_cases.top_skew())
     assert [(index, row.use) for index, row in enumerate(mosaic.rows) if row.misaligned] == [(4, (True,) * 4)]
     assert all(len(set(row.numbers)) == 1 for row in mosaic.rows)
+
+
+# MISALIGNED ROWS ACROSS AN OUTPUT STALL
+
+def test_stall_after_a_missed_start_keeps_the_short_partition_for_one_row():
+    case = gen_cases.top_stallmiss()
+    mosaic = gen_cases.run_top(case)
+    # partition 1's line numbers from line 5 on are a scan line behind the others'
+    scan_lines = [[number + (group == 1 and number >= 5) for group, number in enumerate(row.numbers)]
+                  for row in mosaic.rows]
+    assert [(index, row.use) for index, row in enumerate(mosaic.rows) if row.misaligned] == [
+        (11, (True, False, True, True))]
+    ahead = [lines[1] - lines[0] for lines in scan_lines]
+    assert ahead == [0] * 5 + [1] * 7 + [0] * 4
+    assert len(mosaic.rows) == 16 and case.flags == 0
+    assert [partition.framing_errors for partition in mosaic.partitions] == [0, 512, 0, 0]
+
+
+def test_stall_after_a_cut_subfield_end_takes_all_four():
+    case = gen_cases.top_stallcut()
+    mosaic = gen_cases.run_top(case)
+    assert [(index, row.use) for index, row in enumerate(mosaic.rows) if row.misaligned] == [(12, (True,) * 4)]
+    assert all(len(set(row.numbers)) == 1 and row.use == (True,) * 4 for row in mosaic.rows)
+    assert len(mosaic.rows) == 16 and case.flags == 0
+    assert [partition.framing_errors for partition in mosaic.partitions] == [0, 0, 1, 0]

@@ -1,6 +1,6 @@
 import pytest
 
-from mosaic import (COLUMN_BASE, FILL, FIRST_BASE, MISALIGNED_ROWS, OLD_AGE, ROW_LENGTH, WIDTH_BASE, Mosaic)
+from mosaic import COLUMN_BASE, FILL, FIRST_BASE, MISALIGNED_ROWS, ROW_LENGTH, WIDTH_BASE, Mosaic
 from partition import FILL_RECORD, pack_beamlets
 
 LINE_PERIOD = 4224
@@ -12,22 +12,33 @@ def pattern(beamlet):
     return [(37 * beamlet + x) & 0xFF for x in range(512)]
 
 
-def send_line(mosaic, group, subfield_end=False, line_start=True, count=512, extra_start=None, start_cycle=0):
+def line_events(group, subfield_end=False, line_start=True, count=512, extra_start=None, start_cycle=0):
     words = pack_beamlets([pattern(8 * group + b) for b in range(8)])
+    events = []
     for index in range(count):
         start = (line_start and index == 0) or index == extra_start
-        mosaic.accept(group, words[index], start, subfield_end and index == 511, start_cycle + 8 * index)
+        events.append((start_cycle + 8 * index, group, words[index], start, subfield_end and index == 511))
+    return events
 
 
-# Streams in lockstep at full rate, with faults as send_line options by line and stream
-def lockstep(count, subfield_ends, faults):
-    mosaic = Mosaic()
+def run(events, mosaic=None):
+    mosaic = mosaic or Mosaic()
+    for cycle, group, word, start, end in sorted(events, key=lambda event: event[:2]):
+        mosaic.accept(group, word, start, end, cycle)
+    mosaic.end_cycle()
+    return mosaic
+
+
+# Streams at full rate, each line period, with a lag by stream and faults as line_events options by line and stream
+def lockstep(count, subfield_ends=(), faults=None, lags=None, mosaic=None):
+    events = []
     for number in range(count):
         for group in range(4):
-            options = {"subfield_end": number in subfield_ends, "start_cycle": number * LINE_PERIOD}
-            options.update(faults.get((number, group), {}))
-            send_line(mosaic, group, **options)
-    return mosaic
+            options = {"subfield_end": number in subfield_ends,
+                       "start_cycle": number * LINE_PERIOD + (lags or {}).get(group, 0)}
+            options.update((faults or {}).get((number, group), {}))
+            events += line_events(group, **options)
+    return run(events, mosaic)
 
 
 def row_summary(mosaic):
@@ -42,9 +53,7 @@ def row_pixels(words):
 
 
 def test_default_row():
-    mosaic = Mosaic()
-    for group in range(4):
-        send_line(mosaic, group)
+    mosaic = lockstep(1)
     assert len(mosaic.words) == 16 + 2048
     assert mosaic.words[0] & (HEADER | ROW_START) == HEADER | ROW_START
     assert all(word & HEADER and not word & ROW_START for word in mosaic.words[1:16])
@@ -64,8 +73,7 @@ def test_placement_clipping_gaps_and_length():
         mosaic.write_register(COLUMN_BASE + beamlet, column)
     mosaic.write_register(ROW_LENGTH, 21)
     mosaic.write_register(FILL, 0x1A5)
-    for group in range(4):
-        send_line(mosaic, group)
+    lockstep(1, mosaic=mosaic)
     assert len(mosaic.words) == 16 + 3
     expected = pattern(0)[0:10] + pattern(1)[11:15] + [0xA5] * 6 + pattern(3)[0:1] + [0xA5] * 3
     assert row_pixels(mosaic.words[16:]) == expected
@@ -84,13 +92,16 @@ def test_register_limits():
 
 
 def test_disagreement_holds_first_lines():
+    # Partition 1 has an extra line between lines 0 and 1, which ends its sub-field, so row 1 pairs that line with
+    # the others' first lines.
     mosaic = Mosaic()
     mosaic.write_register(FILL, 0x33)
+    events = []
     for group in range(4):
-        send_line(mosaic, group, subfield_end=group != 1)
-    send_line(mosaic, 1, subfield_end=True)
-    for group in range(4):
-        send_line(mosaic, group, start_cycle=LINE_PERIOD)
+        events += line_events(group, subfield_end=group != 1)
+        events += line_events(group, start_cycle=2 * LINE_PERIOD)
+    events += line_events(1, subfield_end=True, start_cycle=LINE_PERIOD)
+    run(events, mosaic)
     assert [row.use for row in mosaic.rows] == [(True,) * 4, (False, True, False, False), (True,) * 4]
     assert mosaic.misaligned_rows == 1
     row = mosaic.words[2064:2 * 2064]
@@ -172,77 +183,92 @@ def test_extra_line_start_keeps_the_others_for_one_row():
     assert mosaic.misaligned_rows == 1
 
 
-@pytest.mark.parametrize("delay, kept", [(-LINE_PERIOD, False), (0, False), (OLD_AGE - 1, False),
-                                         (OLD_AGE, True), (LINE_PERIOD, True)])
-def test_first_line_is_kept_only_when_completed_old_age_after_a_line_that_is_not(delay, kept):
-    mosaic = Mosaic()
-    for group in range(4):
-        send_line(mosaic, group, subfield_end=group != 3)
-    for group in range(3):
-        send_line(mosaic, group, start_cycle=LINE_PERIOD + delay)
-    send_line(mosaic, 3, start_cycle=LINE_PERIOD)
-    assert mosaic.rows[1].misaligned
-    assert mosaic.rows[1].use == ((False, False, False, True) if kept else ALL)
+# LINE ORDER
+
+def counted_starts(mosaic):
+    return [count + taken for count, taken in zip(mosaic.counts, mosaic.taken)]
 
 
-# Line 0 ends a sub-field on the first groups, whose line 1 comes a line period after the others' and is kept by
-# row 1. The others' line 2 starts at the given delay from the first groups' line 1.
-def keep_then_follow(first_groups, delay, late_first=()):
+# Line starts alone, three scan lines a line period apart, with lags and faults by stream
+def start_rounds(lags=None, missed=(), extra=()):
     mosaic = Mosaic()
-    for group in range(4):
-        send_line(mosaic, group, subfield_end=group in first_groups)
-    for group in range(4):
-        late = group in first_groups
-        send_line(mosaic, group, subfield_end=group in late_first, start_cycle=(1 + late) * LINE_PERIOD)
-    for group in range(4):
-        if group not in first_groups:
-            send_line(mosaic, group, start_cycle=2 * LINE_PERIOD + delay)
-    assert mosaic.rows[1].use == tuple(group not in first_groups for group in range(4))
+    starts = [(number * LINE_PERIOD + (lags or {}).get(group, 0), group)
+              for number in range(3) for group in range(4) if (number, group) not in missed]
+    starts += list(extra)
+    for cycle, group in sorted(starts):
+        mosaic.accept(group, 0, True, False, cycle)
+    mosaic.end_cycle()
     return mosaic
 
 
-@pytest.mark.parametrize("first_groups", [(0,), (0, 1), (1, 3)])
-@pytest.mark.parametrize("delay", [1 - OLD_AGE, 0, LINE_PERIOD])
-def test_one_or_two_first_lines_kept_by_the_row_before_are_kept_again(first_groups, delay):
-    mosaic = keep_then_follow(first_groups, delay)
-    assert len(mosaic.rows) == 3 and mosaic.rows[2].misaligned
-    assert mosaic.rows[2].use == mosaic.rows[1].use
-    assert mosaic.rows[2].numbers == [1 if group in first_groups else 2 for group in range(4)]
+@pytest.mark.parametrize("lags, missed, extra, counted, open_round", [
+    (None, (), (), [3, 3, 3, 3], [False] * 4),
+    (None, ((1, 1),), (), [3, 2, 3, 3], [False] * 4),
+    (None, ((2, 1),), (), [2, 2, 2, 2], [True, False, True, True]),
+    (None, (), ((800, 1),), [3, 4, 3, 3], [False] * 4),
+    ({0: 3000}, (), (), [3, 3, 3, 3], [False] * 4),
+    ({0: 3000}, ((1, 2),), (), [3, 3, 2, 3], [False] * 4),
+    ({0: 3000}, ((1, 0),), (), [2, 3, 3, 3], [False] * 4),
+    ({0: 3000}, (), ((800, 1),), [3, 4, 3, 3], [False] * 4),
+    ({0: 3000}, (), ((3800, 0),), [3, 3, 3, 3], [True, False, False, False]),
+])
+def test_line_starts_are_counted_in_rounds(lags, missed, extra, counted, open_round):
+    mosaic = start_rounds(lags, missed, extra)
+    assert counted_starts(mosaic) == counted
+    assert mosaic.in_round == open_round
 
 
-@pytest.mark.parametrize("delay", [1 - OLD_AGE, 0, LINE_PERIOD])
-def test_three_first_lines_kept_by_the_row_before_are_taken(delay):
-    mosaic = keep_then_follow((0, 1, 2), delay)
-    assert mosaic.rows[2].misaligned
-    assert mosaic.rows[2].use == ALL
-
-
-@pytest.mark.parametrize("delay, kept", [(-OLD_AGE, True), (1 - OLD_AGE, False)])
-def test_three_first_lines_kept_by_the_row_before_follow_their_age(delay, kept):
-    mosaic = keep_then_follow((0, 1, 2), delay)
-    assert mosaic.rows[2].use == ((False, False, False, True) if kept else ALL)
-
-
-def test_a_kept_first_line_keeps_a_new_first_line_with_it():
-    # Group 1's line 1 ends a sub-field, so row 2 has group 0's kept line and group 1's new one as first lines.
-    mosaic = keep_then_follow((0,), 0, late_first=(1,))
-    assert mosaic.rows[2].use == (False, False, True, True)
-    assert mosaic.rows[2].numbers == [1, 2, 2, 2]
-
-
-@pytest.mark.parametrize("delay", [1 - OLD_AGE, 0])
-def test_first_lines_that_were_not_kept_are_taken_when_not_ahead(delay):
+def test_starts_of_one_cycle_close_the_open_round_before_they_open_the_next():
+    # Taken one at a time in stream order, partition 1's start would close a round that holds partition 0's.
     mosaic = Mosaic()
+    mosaic.accept(1, 0, True, False, 100)
     for group in range(4):
-        send_line(mosaic, group, subfield_end=group < 2)
-    for group in range(4):
-        send_line(mosaic, group, start_cycle=LINE_PERIOD + (delay if group < 2 else 0))
-    assert mosaic.rows[1].misaligned
-    assert mosaic.rows[1].use == ALL
+        mosaic.accept(group, 0, True, False, 200)
+    mosaic.end_cycle()
+    assert counted_starts(mosaic) == [1, 2, 1, 1]
 
 
-def test_reset_forgets_kept_lines():
-    mosaic = keep_then_follow((0,), 0)
-    assert mosaic.kept == [True, False, False, False]
+@pytest.mark.parametrize("counts, first, kept", [
+    ([1, 2, 2, 2], [True, False, False, False], True),
+    ([2, 2, 2, 2], [True, False, False, False], False),
+    ([3, 2, 2, 2], [True, False, False, False], False),
+    ([2, 1, 2, 2], [True, False, True, True], False),
+    ([1, 2, 2, 1], [True, False, False, True], True),
+    ([1, 1, 1, 2], [True, True, True, False], True),
+    ([2, 2, 2, 2], [True, True, True, False], False),
+    ([2, 1, 2, 2], [False, True, False, False], True),
+    ([1, 2, 1, 1], [True, True, False, False], False),
+])
+def test_first_lines_are_kept_when_one_started_later(counts, first, kept):
+    mosaic = Mosaic()
+    mosaic.counts = counts
+    assert mosaic.first_line_later(first) == kept
+
+
+@pytest.mark.parametrize("lag", [0, 1000, 3000, 4000])
+def test_lagging_stream_with_a_missed_subfield_end_takes_all_four(lag):
+    mosaic = lockstep(6, (2,), {(2, 3): {"subfield_end": False}}, {0: lag})
+    assert row_summary(mosaic) == [(ALL, [number] * 4) for number in range(6)]
+    assert [index for index, row in enumerate(mosaic.rows) if row.misaligned] == [3]
+
+
+@pytest.mark.parametrize("group", [0, 2])
+def test_missed_line_start_beside_a_lagging_stream_is_kept_one_row(group):
+    mosaic = lockstep(6, (2,), {(1, group): {"line_start": False}}, {0: 3000})
+    behind = tuple(g != group for g in range(4))
+    assert [row.use for row in mosaic.rows] == [ALL, ALL, behind, ALL, ALL, ALL]
+    assert [row.numbers[group] for row in mosaic.rows] == [0, 1, 2, 2, 3, 4]
+    assert mosaic.misaligned_rows == 1
+
+
+def test_extra_line_start_beside_a_lagging_stream_keeps_the_others_one_row():
+    mosaic = lockstep(6, (3,), {(2, 1): {"extra_start": 100}}, {0: 3000})
+    assert [row.use for row in mosaic.rows[3:]] == [ALL, (False, True, False, False), ALL, ALL]
+    assert mosaic.misaligned_rows == 1
+
+
+def test_reset_clears_the_counts():
+    mosaic = start_rounds(missed=((2, 1),))
+    assert any(mosaic.counts) and any(mosaic.in_round)
     mosaic.reset()
-    assert mosaic.kept == [False] * 4
+    assert mosaic.counts == [0] * 4 and mosaic.in_round == [False] * 4

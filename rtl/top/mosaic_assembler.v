@@ -7,6 +7,8 @@ module mosaic_assembler (
   input  wire [7:0]   line_full,
   input  wire [7:0]   line_first,
   output reg  [7:0]   line_release,
+  // line starts accepted at the partitions' inputs, partition g at bit g
+  input  wire [3:0]   line_start,
   // estimate records
   input  wire [3:0]   est_valid,
   output wire [3:0]   est_ready,
@@ -55,6 +57,7 @@ module mosaic_assembler (
 
   wire [3:0] line_ready;
   wire [3:0] line_is_first;
+  wire       drain_done;                // from the drain stage below
 
   genvar g;
   generate
@@ -65,67 +68,62 @@ module mosaic_assembler (
   endgenerate
 
   // MISALIGNED ROWS
-  // A row whose lines disagree keeps its first lines when one of them was completed OLD_AGE cycles or more after
-  // one of its lines that is not first: the partitions with first lines are then a scan line ahead. While one or two
-  // lines are first, a first line kept by the row before is kept again, because the others' packers may have been
-  // held and their lines completed late. Otherwise the partitions whose lines are not first missed a sub-field end,
-  // their lines are as new as the first lines or newer, and the row takes all four.
-  localparam [9:0] OLD_AGE = 10'd1023;
-
-  reg  [7:0]  full_seen;                // line_full one cycle before
-  wire [7:0]  full_rise = line_full & ~full_seen;
-  wire [7:0]  line_old;                 // the line has been complete for OLD_AGE cycles or more
-  wire [63:0] earlier;                  // bit 8i+j: line j was old when line i was completed
+  // Scan order comes from the line starts that the partitions accept, because output stalls and fill lines move the
+  // cycles in which lines reach the row buffer. Each partition counts its lines started and not yet taken, modulo
+  // 2^17. Starts are counted in rounds: a round closes when every partition has started a line in it, and a
+  // partition's second start closes it early and opens the next. Of two lines in a row, the one whose partition has
+  // the smaller count started later. A row whose lines disagree keeps its first lines when one of them started later
+  // than a line that is not first, since those partitions are a scan line ahead. Otherwise the partitions whose lines
+  // are not first missed a sub-field end but are in step, and the row takes all four.
+  reg  [3:0]  start_seen;               // line starts, one cycle after the partitions' inputs
+  reg  [3:0]  in_round;                 // partitions with a line start in the open round
+  wire        restart  = |(in_round & start_seen);
+  wire [3:0]  opened   = (restart ? 4'b0000 : in_round) | start_seen;
+  wire        closed   = &opened;
+  wire        row_done = phase[2] & drain_done;   // the cycle in which the row's lines are released
+  wire [67:0] backlog;                  // 17 bits a partition
 
   always @(posedge clk) begin
     if (rst) begin
-      full_seen <= 8'h00;
+      start_seen <= 4'b0000;
+      in_round   <= 4'b0000;
     end else begin
-      full_seen <= line_full;
+      start_seen <= line_start;
+      in_round   <= closed ? 4'b0000 : opened;
     end
   end
 
   generate
-    for (g = 0; g < 8; g = g + 1) begin : line_order
-      reg [9:0] age;                    // cycles since the line was completed, held at OLD_AGE
-      reg [7:0] older;                  // lines that were old when this one was completed
-      assign line_old[g] = age == OLD_AGE;
-
-      // A row can start in the cycle in which its last line is completed, before older is loaded or cleared.
-      assign earlier[8 * g + 7 : 8 * g] = (full_rise[g] ? line_old & line_full : older) & ~full_rise;
+    for (g = 0; g < 4; g = g + 1) begin : line_order
+      reg [16:0] count;                 // lines started in closed rounds and not yet taken
+      assign backlog[17 * g + 16 : 17 * g] = count;
       always @(posedge clk) begin
         if (rst) begin
-          age   <= 10'd0;
-          older <= 8'h00;
-        end else if (full_rise[g]) begin
-          age   <= 10'd0;
-          older <= line_old & line_full & ~full_rise;
+          count <= 17'd0;
         end else begin
-          if (line_full[g] & ~line_old[g]) begin
-            age <= age + 10'd1;
-          end
-          older <= older & ~full_rise;
+          count <= count + {16'd0, restart & in_round[g]} + {16'd0, closed}
+                         - {16'd0, row_done & taken[g]};
         end
       end
     end
   endgenerate
 
-  // first_after[g]: partition g's line is first and was completed when a line that is not first was old
+  // first_after[g]: partition g's line is first and started later than a line that is not first
   wire [3:0] first_after;
   generate
     for (g = 0; g < 4; g = g + 1) begin : first_order
-      wire [7:0] older_lines = line_pair[g] ? earlier[16 * g + 15 : 16 * g + 8] : earlier[16 * g + 7 : 16 * g];
-      wire [3:0] older_slots = {older_lines[{2'd3, line_pair[3]}], older_lines[{2'd2, line_pair[2]}],
-                                older_lines[{2'd1, line_pair[1]}], older_lines[{2'd0, line_pair[0]}]};
-      assign first_after[g] = line_is_first[g] & |(older_slots & ~line_is_first);
+      wire [16:0] own = backlog[17 * g + 16 : 17 * g];
+      wire [16:0] margin_0 = own - backlog[16:0];
+      wire [16:0] margin_1 = own - backlog[33:17];
+      wire [16:0] margin_2 = own - backlog[50:34];
+      wire [16:0] margin_3 = own - backlog[67:51];
+      wire [3:0]  later = {margin_3[16], margin_2[16], margin_1[16], margin_0[16]};
+      assign first_after[g] = line_is_first[g] & |(later & ~line_is_first);
     end
   endgenerate
 
   wire       lines_agree = (line_is_first == 4'b0000) | (line_is_first == 4'b1111);
-  wire [2:0] first_count = {2'd0, line_is_first[0]} + {2'd0, line_is_first[1]}
-                         + {2'd0, line_is_first[2]} + {2'd0, line_is_first[3]};
-  wire       first_kept  = |(line_is_first & ~taken) & ~first_count[2] & (first_count[1:0] != 2'd3);
-  wire       take_all    = lines_agree | ~(|first_after | first_kept);
+  wire       take_all    = lines_agree | ~(|first_after);
   wire       row_start   = (phase == PHASE_IDLE) & (&line_ready);
 
   // From the stages below
@@ -133,7 +131,6 @@ module mosaic_assembler (
   wire        records_ready = &(record_full | ~taken);
   wire        header_issue;
   wire        word_emit;
-  wire        drain_done;
   reg  [10:0] word_index;
   reg         at_row_end;               // the current word is the row's last word
 

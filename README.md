@@ -64,7 +64,7 @@ The RTL is frozen (specification, section RTL freeze). Since release 1.1 it has 
 tests at the ports that the commit names: d6f791e (the resampler's 17-bit line counts and its queue of 64 sub-field
 starts, both levels) and 8cc26a6 (misaligned rows by the order in which the lines were completed, the top).
 
-Closed: the specification, interface and review table; the reference model (116 tests); both benches pass every run
+Closed: the specification, interface and review table; the reference model (124 tests); both benches pass every run
 on the RTL, with coverage and mutants above their bars; the four-state reset simulation; the scan shift simulation
 of all 8 partition chains and all 40 top chains on the final netlists (bg-14, dc-15); the func-mode scan proof of both
 levels (bg-14, dc-15); the port budget set again from flat timing (specification, Partition port budget); the
@@ -119,12 +119,16 @@ Open and listed (the cell counts with their rows in `signoff/pending`, where sig
 - Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-09, dc-10), and the partition is now above
   the 52,000 that its limits plan (56,349 by sign-off's count in bg-14, inside sign-off's bound of 78,000), after
   d6f791e added about 5,500. The die grew from the plan's 310 x 388 um to 376 x 470 um with them.
-- The misaligned-row rule of 8cc26a6 is checked at the ports by five top cases (lostend, missend, twostreams,
-  threefirst, skew) and by the model's tests. Hand-made mutants of its logic that the top bench does not kill:
-  `OLD_AGE` one cycle shorter (1,022: no case completes a line exactly 1,023 cycles after another); `older` never
-  cleared, or loaded without `& ~full_rise`; `first_after` without `line_is_first`. The rule that keeps every first
-  line (no limit) is caught by a model test, not by the bench. Mutants that change no output were argued, not
-  proved, to be equivalent.
+- The misaligned-row rule (specification, Mosaic assembler) is checked at the ports by seven top cases (lostend,
+  missend, twostreams, threefirst, skew, stallmiss, stallcut) and by the model's tests. Scratch runs, which are not
+  part of the repository, gave stallmiss and stallcut each stream in turn as the faulty one, stallcut stalls of 2,500
+  to 6,300 cycles and stall starts from 2,031 cycles before line 11 to 1,969 after it, and stallmiss stall starts
+  every 400 cycles from row 8 to row 12: all 110 runs pass. Hand-made mutants of the rule's logic that the top bench
+  does not kill: `first_after` without `& ~line_is_first`, which differs only when two first lines have different
+  counts and no line that is not first has a higher one (no port sequence found reaches it; a model test pins the
+  rule), and `in_round` not cleared when a round closes, which delays an equal count in all four partitions (argued,
+  not proved, to change no output). An extra line start on a stream whose starts lag the others' can be counted as
+  an early start of its next line (specification, Mosaic assembler); no top case has one.
 - The row-time bound of the specification (n - 1 + 128 cycles, n - 1 + 640 in or after a misaligned row) is derived
   from the assembler's read schedule and was checked by a scratch simulation of about 60,000 random and adversarial
   rows (worst 102 cycles over n - 1), which is not part of the repository; it is not proved. The bench measures the
@@ -135,7 +139,7 @@ Open and listed (the cell counts with their rows in `signoff/pending`, where sig
   with line starts closer than the specification allows; and the resampler's `WINDOW_READY` case match stuck at 1
   (`resampler.v`, line 453), which `job_take` makes equivalent, since it holds only in that state (argued, not proved
   by a tool). In the top's run, `u_estimator.pending_valid` (`estimator.v`, line 187), reachable only with line starts
-  closer than the specification allows, and `u_mosaic_assembler.head_load` (`mosaic_assembler.v`, line 597), which
+  closer than the specification allows, and `u_mosaic_assembler.head_load` (`mosaic_assembler.v`, line 594), which
   changes a value in the one cycle in which nothing reads it.
 - The ECO stage (`flow/common/eco.tcl`) routes every net again on its old guides, because routing only the changed
   nets stopped with DRT-1231 on a net that it had not touched (dc-06). That costs 33 minutes of routing in the
