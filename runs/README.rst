@@ -38,6 +38,8 @@ bg-13    beamlet_group      GDS and sign-off (FAIL)   0      0       +8.3   0   
 dc-14    drift_compensator  GDS and sign-off (probe)  0      0       +4.1   0        0     4,732
 bg-14    beamlet_group      patch, sign-off (PASS)    0      0       +9.0   0        0     10,359
 dc-15    drift_compensator  GDS and sign-off (PASS)   0      0       +5.9   0        0     4,811
+bg-15    beamlet_group      GDS and sign-off (PASS)   0      0       +9.0   0        0     10,359
+dc-16    drift_compensator  GDS and sign-off (PASS)   0      0       +5.7   0        0     4,858
 ======== ================== ========================= ====== ======= ====== ======== ===== ==========
 
 Hold up to bg-03 and dc-02 is the placement report's worst hold slack (the partition's with both corners loaded,
@@ -79,6 +81,9 @@ in ``bg-13-bg-14-dc-15-layout.rst``: bg-13 (the partition at d6f791e) failed sig
 mends; dc-14 is the top at d6f791e, whose top RTL 8cc26a6 replaces; bg-14 is bg-13's routed database through the ECO
 of 63ab9ff and the wire patch of fffff53; dc-15 is the top at e1ce2de on bg-14's views; ft-12 is their flat timing
 (tables in ``flat/ft-12``). None of them is a release run.
+bg-15, dc-16 and ft-13 lay out the RTL of 02bfd19 in one build folder, in ``bg-15-dc-16-layout.rst``: bg-15 is the
+partition built again from ee76538 (equal inputs), repeating bg-14, and dc-16 the top at 02bfd19 on its views, both
+SIGNOFF PASS; ft-13 is their flat timing (tables in ``flat/ft-13``). None of them is a release run.
 ft-01 is the flat timing of bg-04 and dc-03 and ft-02 that of bg-05 and dc-04, with their tables in ``flat/ft-01``
 and ``flat/ft-02`` (written by ``scripts/flat_timing.tcl``). ft-03 times ft-02's databases again with every endpoint
 of shift mode timed and measures the port budgets (``flat/ft-03``). vw-01 compares the partition's timing views with
@@ -86,7 +91,8 @@ flat timing. ``signoff.csv`` holds the figures that the sign-off command recorde
 (``--record``). ``pictures/`` holds the placed layouts of bg-03 and dc-02, the routed layouts of bg-10 and dc-11,
 ``ct-02_drift_compensator_routed_cells.png``, ``bg-11_beamlet_group_routed_cells.png`` (bg-12's is byte for
 byte the same), ``dc-12_drift_compensator_routed_cells.png``, ``dc-13_drift_compensator_routed_cells.png``,
-``bg-14_beamlet_group_routed_cells.png`` and ``dc-15_drift_compensator_routed_cells.png``:
+``bg-14_beamlet_group_routed_cells.png`` (bg-15's is byte for byte the same), ``dc-15_drift_compensator_routed_cells.png``
+and ``dc-16_drift_compensator_routed_cells.png``:
 the ``*_routed.png`` pictures are the flow's own final routing images, the ``*_cells.png`` ones come from
 ``scripts/layout_picture.py``.
 

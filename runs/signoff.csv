@@ -15,17 +15,17 @@ beamlet_group,synth_cells,60599
 beamlet_group,timed_endpoints,85836
 beamlet_group,wire_length_um,333528
 drift_compensator,bench_row_cycles,2063
-drift_compensator,cell_area_um2,4811.01
+drift_compensator,cell_area_um2,4858.04
 drift_compensator,core_area_um2,173136
 drift_compensator,die_area_um2,176773
 drift_compensator,excepted_endpoints,254
 drift_compensator,exceptions,15
-drift_compensator,hold_slack_ns,0.005932
+drift_compensator,hold_slack_ns,0.005749
 drift_compensator,max_delays_ns,1
 drift_compensator,multicycles,3
 drift_compensator,period_ns,1
-drift_compensator,power_mw,294.002
-drift_compensator,setup_slack_ns,0.029349
-drift_compensator,synth_cells,24071
-drift_compensator,timed_endpoints,44213
-drift_compensator,wire_length_um,441877
+drift_compensator,power_mw,294.026
+drift_compensator,setup_slack_ns,0.01868
+drift_compensator,synth_cells,24264
+drift_compensator,timed_endpoints,43841
+drift_compensator,wire_length_um,446298

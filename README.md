@@ -5,9 +5,9 @@ inspector and assembles the corrected lines into mosaic rows. It is built in ASA
 hardened partition `beamlet_group` (eight beamlets, six 256 x 64 memories) placed four times, and the top
 `drift_compensator` with the row buffer (four 256 x 256 memories), the mosaic assembler and the register block.
 
-<img src="runs/pictures/dc-15_drift_compensator_routed_cells.png" alt="routed top" width="300">
+<img src="runs/pictures/dc-16_drift_compensator_routed_cells.png" alt="routed top" width="300">
 
-Routed top (run dc-15): the four partitions (blue) at the corners, the row buffer's four memories (orange) on the
+Routed top (run dc-16): the four partitions (blue) at the corners, the row buffer's four memories (orange) on the
 spine, the top's logic around them.
 
 **Release 1.1 is signed off.** One uninterrupted `make signoff` from a clean checkout of commit 2b807e3 (runs
@@ -22,15 +22,17 @@ own rows stayed open in `signoff/pending`, the cell counts of both levels, which
 (ft-11). The first release run of 1.1
 (bg-11, dc-12, from 33adaeb) failed at the top on one net's slew; the ECO's fix (cab648e) is in this run.
 
-**The current design is laid out and signed off at both levels, but is no release.** Since release 1.1 the RTL has changed twice
-for failing tests at the ports (see Status). Runs bg-14 (the partition) and dc-15 (the top) lay both changes out,
-stage by stage in one build folder, and ft-12 times them flat (record bg-13-bg-14-dc-15-layout):
-`make signoff-beamlet_group` gives SIGNOFF PASS (27 passed) and `make signoff-drift_compensator` SIGNOFF PASS (28 passed). Flat timing
-meets setup (+21.1 ps at SS) and hold (+5.9 ps at FF) with every endpoint timed in every mode; one of 112 port group
-entries, the `cfg_*` output minimum of `u_group0` at FF, lies 1.7 ps outside the partition's budget and is listed in
-`signoff/pending`. The project's own checks passed on those databases: the floorplan and size checks, the scan
-shift simulation of every chain at both levels and the func-mode scan proof of both levels. No `make signoff` from a
-clean checkout, no `--release` run and no hand-off were made of them, so release 1.1 remains the last release.
+**The current design is laid out and signed off at both levels, but is no release.** Since release 1.1 the RTL has
+changed three times for failing tests at the ports (see Status). Runs bg-15 (the partition) and dc-16 (the top) lay
+out the RTL of 02bfd19 in one build folder, and ft-13 times them flat (record bg-15-dc-16-layout):
+`make signoff-beamlet_group` gives SIGNOFF PASS (27 passed) and `make signoff-drift_compensator` SIGNOFF PASS (28
+passed). Flat timing meets setup (+21.1 ps at SS) and hold (+5.7 ps at FF) with every endpoint timed in every mode;
+four of 112 port group entries lie outside their partition budgets, by up to 133.9 ps (`scan_enable` of `u_group2`
+in shift mode), each listed in `signoff/pending` with its cause. The project's own checks passed on those databases:
+the floorplan and size checks, the scan shift simulation of every chain at both levels and the func-mode scan proof
+of both levels. The partition's steps ran from ee76538 and the top's from 02bfd19, whose partition inputs are equal;
+no `make signoff` as one call, no `--release` run and no hand-off were made of them, so release 1.1 remains the last
+release.
 
 ## Targets and results
 
@@ -39,74 +41,81 @@ its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +21.1 ps; top +29.3 ps; flat +21.1 ps | bg-14, dc-15, ft-12 |
-| hold at FF, TT, SS | slack >= 0 | partition +9.0 / +14.1 / +19.3 ps; top +5.9 / +16.7 / +19.3 ps; flat +5.9 ps at FF | bg-14, dc-15, ft-12 |
-| clock slew at TT | at most 60 ps | partition 23.6 ps; top 32.4 ps | bg-14, dc-15 |
-| data slew | at most 320 ps | no pin over at either level; worst partition 277.8 ps at SS, top 257.9 ps at SS (bg-13: 17 pins of one net at FF, up to 331.5 ps) | bg-14, dc-15 |
-| port-register skew | within 50 ps of the mean | partition 13.3 ps at SS; top 44.2 ps | bg-14, dc-15 |
-| partition outline and utilization | 2:1, 53% at the start | 2.000, 58.8% after routing (111.24 x 224.64 um core) | bg-14 |
-| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-15 |
-| SLVT share | at most 32% per level | partition 5.2%, top 14.6% | bg-14, dc-15 |
-| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level (bg-14 after its wire patch) | bg-14, dc-15 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.54%; top 1.67% (from the bump sources) | bg-14, dc-15 |
-| power at TT, workload | -- | partition 59.7 mW; top 294.0 mW, the four partitions and the row buffer's memories included | bg-14, dc-15 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | partition +21.1 ps; top +18.7 ps; flat +21.1 ps | bg-15, dc-16, ft-13 |
+| hold at FF, TT, SS | slack >= 0 | partition +9.0 / +14.1 / +19.3 ps; top +5.7 / +17.8 / +23.5 ps; flat +5.7 ps at FF | bg-15, dc-16, ft-13 |
+| clock slew at TT | at most 60 ps | partition 23.6 ps; top 26.0 ps | bg-15, dc-16 |
+| data slew | at most 320 ps | no pin over at either level; worst partition 277.8 ps at SS, top 296.5 ps at SS (bg-13: 17 pins of one net at FF, up to 331.5 ps) | bg-15, dc-16 |
+| port-register skew | within 50 ps of the mean | partition 13.3 ps at SS; top 32.2 ps | bg-15, dc-16 |
+| partition outline and utilization | 2:1, 53% at the start | 2.000, 58.8% after routing (111.24 x 224.64 um core) | bg-15 |
+| top outline, channels | 1.25:1, at most 12 um | 1.250 (376.056 x 470.070 um), channels 12.000 um | dc-16 |
+| SLVT share | at most 32% per level | partition 5.2%, top 14.9% | bg-15, dc-16 |
+| routing layers | partition to M6, top to M7, M8/M9 supply | as specified; no router marker at either level (the partition after its wire patch) | bg-15, dc-16 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.54%; top 1.67% (from the bump sources) | bg-15, dc-16 |
+| power at TT, workload | -- | partition 59.7 mW; top 294.0 mW, the four partitions and the row buffer's memories included | bg-15, dc-16 |
 | eight updates after a line | at most 128 cycles | 81 cycles | partition bench, workload |
 | partition line time | at most 4,224 cycles | 4,102 cycles | partition bench, workload |
 | mosaic row time | at most 4,224 cycles | 2,063 cycles (default placement; the bound for every placement is in the specification) | top bench, workload |
-| cells per partition | about 26,000 (52,000 planned in the limits) | 57,556 without buffers (floorplan check; sign-off counts 56,349 without buffers and ties, against its bound of 78,000) | bg-14 |
-| cells at the top | about 15,000 (30,000 planned in the limits) | 33,973 routed (23,139 without buffers by the floorplan check, 22,628 without buffers and ties by sign-off's count, against its bound of 45,000; 2,530 hold buffers from the tree stage, 117 from global route and 690 from the ECO, counted in the databases) | dc-15 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 98.0%, 28 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | bg-14, dc-15 |
-| flat timing, per partition port group | -- | every endpoint timed in every mode; setup +21.1 ps at SS, hold +5.9 ps at FF; one of 112 group and copy entries outside its partition budget (`u_group0` `cfg_*` output minimum at FF, by 1.7 ps); the least margin inside +3.6 ps | ft-12 |
+| cells per partition | about 26,000 (52,000 planned in the limits) | 57,556 without buffers (floorplan check; sign-off counts 56,349 without buffers and ties, against its bound of 78,000) | bg-15 |
+| cells at the top | about 15,000 (30,000 planned in the limits) | 34,436 routed (23,310 without buffers by the floorplan check, 22,798 without buffers and ties by sign-off's count, against its bound of 45,000; 4,858 hold buffers from the tree stage, 373 from global route and 1,274 from the ECO, counted in the databases) | dc-16 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | pass at both levels: partition 99.3% / 98.0%, 28 of 30 and 19 of 20; top 99.7% / 98.6%, 29 of 30 and 19 of 20 | bg-15, dc-16 |
+| flat timing, per partition port group | -- | every endpoint timed in every mode; setup +21.1 ps at SS, hold +5.7 ps at FF; four of 112 group and copy entries outside their partition budgets (the largest `u_group2` `scan_enable` input maximum in shift mode, by 133.9 ps), no flat slack negative; the least margin inside 0.0 ps | ft-13 |
 
 ## Status
 
-The RTL is frozen (specification, section RTL freeze). Since release 1.1 it has changed twice, each time for failing
-tests at the ports that the commit names: d6f791e (the resampler's 17-bit line counts and its queue of 64 sub-field
-starts, both levels) and 8cc26a6 (misaligned rows by the order in which the lines were completed, the top).
+The RTL is frozen (specification, section RTL freeze). Since release 1.1 it has changed three times, each time for
+failing tests at the ports that the commit names: d6f791e (the resampler's 17-bit line counts and its queue of 64
+sub-field starts, both levels), 8cc26a6 and 02bfd19 (misaligned rows, the top). The rule of 02bfd19 judges scan
+order by the line starts that the partitions accept, counted in rounds (specification, Mosaic assembler).
 
 Closed: the specification, interface and review table; the reference model (124 tests); both benches pass every run
 on the RTL, with coverage and mutants above their bars; the four-state reset simulation; the scan shift simulation
-of all 8 partition chains and all 40 top chains on the final netlists (bg-14, dc-15); the func-mode scan proof of both
-levels (bg-14, dc-15); the port budget set again from flat timing (specification, Partition port budget); the
+of all 8 partition chains and all 40 top chains on the final netlists (bg-15, dc-16); the func-mode scan proof of both
+levels (bg-15, dc-16); the port budget set again from flat timing (specification, Partition port budget); the
 partition's timing views, which read every boundary path within 2.5 ps of flat timing (vw-01); the top's scan chains
 split by clock (chain 0 holds the 87 `reg_clk` flops), with no lockup latch needed; the ECO stage, the wire patch
 stage and the threshold-voltage ECO as scripted stages at both levels; the sign-off of both levels on the current
-RTL (bg-14 and dc-15, SIGNOFF PASS at both levels, made stage by stage; release 1.1's bg-12 and dc-13 gave SIGNOFF PASS in one
+RTL (bg-15 and dc-16, SIGNOFF PASS at both levels, made step by step; release 1.1's bg-12 and dc-13 gave SIGNOFF PASS in one
 uninterrupted `make signoff` and under `--release`); the project's floorplan and size checks on the routed databases
-(bg-14, dc-15); the top's registers all on leaf nets of the clock tree (the tree stage's trunk-register step); the
+(bg-15, dc-16); the top's registers all on leaf nets of the clock tree (the tree stage's trunk-register step); the
 top's gated clock branches balanced against the registers around them (the tree stage's gated-branch step); the data
 slew limit at both levels after the ECO's routing of every net (the ECO repairs slews within its margin and moves
 loads near the limit to a buffer of their own since 63ab9ff).
-Flat timing of the latest databases (ft-12) times every endpoint in every mode and meets setup (+21.1 ps at SS) and
-hold (+5.9 ps at FF) everywhere; one port group entry misses its partition budget (see below). The hand-off of
+Flat timing of the latest databases (ft-13) times every endpoint in every mode and meets setup (+21.1 ps at SS) and
+hold (+5.7 ps at FF) everywhere; four port group entries miss their partition budgets (see below). The hand-off of
 release 1.1 passes `make handoff` from a clean tree (29 files); release 1.0's views are those of bg-07 and dc-08.
 The `rst_n` and `reg_rst_n` bounds count from the clock's source edge since 1f20848; counted from the
 reference register's arrival they had shrunk with the insertion delay (dc-09: -185.4 ps).
 
 Open and listed (the cell counts with their rows in `signoff/pending`, where sign-off judges them):
-- Flat timing (ft-12): one of 112 group and copy entries lies outside its partition budget, the `cfg_*` output
-  minimum of `u_group0` at FF by 1.7 ps (`cfg_rdata[2]`, listed in `signoff/pending` with its cause); flat hold on
-  that path is +57.4 ps. The top is timed against the partition's views, and no limit in the top's flow holds the
-  outside part of a partition port path to the partition's budget; such a limit is not written. The entry that lay
-  outside in ft-11, the `pix_*` input maximum of `u_group1` at SS (-9.3 ps), lies inside (+31.5 ps). The least
-  margin inside is +3.6 ps (`cfg_*` output minimum of `u_group1` at FF).
+- Flat timing (ft-13): four of 112 group and copy entries lie outside their partition budgets, each listed in
+  `signoff/pending` with its cause, and no flat slack is negative. The `scan_enable` input maximum of `u_group2` in
+  shift mode lies 133.9 ps outside: the top's net takes 632.5 ps from the pin through nine buffers, where the
+  tester's 1,450 ps in the shift and capture SDCs assume up to 477 ps, and the flow's SDC, which gives the net the
+  whole core period, does not hold it to that (flat setup +1,912.0 ps). The `scan_*` input maximum of `u_group0` in
+  shift mode lies 6.5 ps outside (flat setup +2,322.1 ps). The `cfg_*` output minimum of `u_group0` at FF (-11.3 ps,
+  ft-12: -1.7 ps) and the `pix_*` output minimum of `u_group2` at SS (-10.8 ps) come from top registers that capture
+  later than the partition copy's mean clock arrival (flat hold +47.6 and +53.3 ps). The top is timed against the
+  partition's views, and no limit in the top's flow holds the outside part of a partition port path to the
+  partition's budget; such a limit is not written. The least margin inside is 0.0 ps (`pix_*` output minimum of
+  `u_group0` at SS).
 - The partition's ECO routes every net again, and in bg-14 the router's own count ended at 0 violations while
   sign-off's routing check found one M3 corner spacing (`net7061` and `_034168_`). A new route with the two nets'
   wires destroyed (a1a31c2) stopped with DRT-1231 after 954 markers, so the wire patch stage (fffff53) gives
-  `net7061` a route written by hand (`flow/beamlet_group/eco_wires.def`). The patch names nets of bg-14's routing:
-  a run whose ECO routes differently needs a new patch or none. The stage stops on a net that is missing or
+  `net7061` a route written by hand (`flow/beamlet_group/eco_wires.def`). The patch names nets of bg-14's routing,
+  which bg-15 repeated exactly at the same 12 threads: a run whose ECO routes differently needs a new patch or none. The stage stops on a net that is missing or
   unrouted and on a marker of a patched net in its window; outside the window only sign-off's routing check reads
   the result.
 - Flat hold on a top input can read a few ps below sign-off's, because the flat session chooses another reference
   register for the input budgets: in ft-10 `scan_in[7]` to `u_pipeline3/cfg_wdata_1[25]` read -1.1 ps flat and
   +3.0 ps at sign-off, and the 4.1 ps between them is the difference of the two reference registers' arrivals
-  (record bg-12-dc-13-make-signoff). In ft-12 flat hold is +5.9 ps at FF and sign-off's +5.9 ps.
+  (record bg-12-dc-13-make-signoff). In ft-13 flat hold is +5.7 ps at FF and sign-off's +5.7 ps.
 - The first release run of 1.1 (bg-11, dc-12, ft-10, from 33adaeb) failed sign-off's data slew limit at the top on
   one net, which the ECO's routing of every net had raised from 269.1 to 327.1 ps; the ECO repairs slews within 25%
   of the limit since cab648e, and the second run (bg-12, dc-13) passes.
-- The top carries 2,530 hold buffers from its tree stage, 117 from global route and 690 from its ECO (dc-15, counted
-  in the databases by name; its ECO log reports 1,430 inserted, a difference not looked into; dc-13 5,053, 937 and
-  1,418). The ECO's 15 ps hold target gave +5.9 ps at sign-off in dc-15 (9.7 ps in dc-13). They come from the
+- The top carries 4,858 hold buffers from its tree stage, 373 from global route and 1,274 from its ECO (dc-16,
+  counted in the databases by instance name, the ECO's matching its log; dc-15's record gave 2,530, 117 and 690 by a
+  count that it does not describe, and dc-13 5,053, 937 and 1,418). The ECO's 15 ps hold target gave +5.7 ps at
+  sign-off in dc-16 (+5.9 ps in dc-15, 9.7 ps in dc-13). They come from the
   5% derates on clock paths that launch and capture do not share: an input's budget counts from the reference
   register's early arrival, and the capturing register's late arrival is about 10% of the whole insertion delay
   later, with no reconvergence credit. Three trials of a faster clock trunk (ct-01) lowered the insertion by 38 ps
@@ -117,7 +126,7 @@ Open and listed (the cell counts with their rows in `signoff/pending`, where sig
   (dc-10: +33.4 ps before its repair, against -119.1 ps in dc-08). The partition bounds its own scan inputs by the
   test period instead, which its limits allow.
 - Both levels are about twice their cell estimates (runs bg-01, bg-03, bg-09, dc-10), and the partition is now above
-  the 52,000 that its limits plan (56,349 by sign-off's count in bg-14, inside sign-off's bound of 78,000), after
+  the 52,000 that its limits plan (56,349 by sign-off's count in bg-15, inside sign-off's bound of 78,000), after
   d6f791e added about 5,500. The die grew from the plan's 310 x 388 um to 376 x 470 um with them.
 - The misaligned-row rule (specification, Mosaic assembler) is checked at the ports by seven top cases (lostend,
   missend, twostreams, threefirst, skew, stallmiss, stallcut) and by the model's tests. Scratch runs, which are not
@@ -133,7 +142,7 @@ Open and listed (the cell counts with their rows in `signoff/pending`, where sig
   from the assembler's read schedule and was checked by a scratch simulation of about 60,000 random and adversarial
   rows (worst 102 cycles over n - 1), which is not part of the repository; it is not proved. The bench measures the
   default placement only (2,063 cycles for 2,064 words).
-- Surviving mutants, each examined (bg-14, dc-15): in the partition's run, `u_correlator.add_valid`'s reset
+- Surviving mutants, each examined (bg-15, dc-16): in the partition's run, `u_correlator.add_valid`'s reset
   constant (`correlator.v`, line 279), which changes no output (the estimator ignores the stray score and every
   accumulator reloads at a line's first term); `u_estimator.pending_first` (`estimator.v`, line 222), reachable only
   with line starts closer than the specification allows; and the resampler's `WINDOW_READY` case match stuck at 1
@@ -265,8 +274,8 @@ that run, recorded in `runs/` and in the table of targets above, and its status 
 | 1.0 | bg-07, dc-08, ft-06 | 6e9bd28, 368d671 | `ee06988a555e8a6d2bafb42707f4e0b0de4e2c5f1f582b8a8e0653388aab18d5` | SIGNOFF FAIL (slack), SIGNOFF FAIL (levels) |
 | 1.1 | bg-12, dc-13, ft-11 | 2b807e3, 9951afd | `db6a7c87f611d38e7d4b5e0f86f1bac5ceaed19ffe065f793b41079f7840eff8` | SIGNOFF PASS (29 passed), SIGNOFF PASS (30 passed) |
 
-The layout of the current RTL (bg-14, dc-15, ft-12; record bg-13-bg-14-dc-15-layout) is in no release: it was built
-stage by stage, not by one `make signoff` from a clean checkout, and neither `--release` nor `make handoff` was run on
+The layout of the current RTL (bg-15, dc-16, ft-13; record bg-15-dc-16-layout) is in no release: it was built
+step by step, not by one `make signoff` from a clean checkout, and neither `--release` nor `make handoff` was run on
 it.
 
 Release 1.1 is commit 399355c (tag `release-1.1`); later commits are not part of it. Its databases were
